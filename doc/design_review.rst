@@ -1,0 +1,187 @@
+=======================
+Bise-MRE design review
+=======================
+
+The plan was worked through concrete cases before any design work, against
+the requirements alone: area and pins against the floorplan, timing budgets
+across the levels and corners, clocks and power, and the design's
+hazards. Each fault found is listed with the case that fails, its severity,
+the fix now in the specification, and the test or run that covers it.
+Testbench runs are named as in *Bise-MRE specification, Verification*.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 16 of 32 members a port sends 0.5 descriptors a cycle, each
+       retired by a replay read, and one retry in 20 cycles adds about 10
+       backlog reads. The read port needs 1.0 to 1.2 reads a cycle, so
+       retirement starves, the buffers fill and ``in_ready`` falls below one
+       write a cycle.
+     - serious
+     - A 16-entry handle window in flops per port, written at issue and
+       indexed by ``seq[3:0]``. Retirement reads the replay buffer only for
+       entries that have aged out of it.
+     - reference model's read-port load (at most 0.85) and retirement-read
+       rate, ``workload`` at 1.0 write a cycle, and a ``backpressure`` case
+       whose egress stall pushes retirement past the window
+   * - R2
+     - Handles 0x040 and 0x044 share bank 0, row 2, in slots 0 and 1. Sent
+       back to back, the second reads row 2 at the edge at which the first
+       writes it. A bypass that matches slots misses, the count comes from
+       undefined SRAM data, and a handle is lost or freed twice.
+     - serious
+     - The bypass matches rows. A 64-bit register holds the row being
+       written and replaces the SRAM data when the next update is to the
+       same row.
+     - count-bank Murphi model (two rows of two slots), the register-file
+       model's X for a row read while written, a back-to-back same-row case
+       in ``limits``
+   * - R3
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um) has all its signal pins on one
+       side edge (M4), mirroring keeps them on a side, and rotation is not
+       legal. Eight buffers spread evenly leave 6.9 um channels that face the
+       back of the next macro.
+     - serious
+     - Four R0 and MY pairs whose pin edges face a shared channel of about
+       13 um, which holds the pair's encode, decode, prefetch and handle
+       windows.
+     - first slice placement, floorplan check in CI (orientation of each
+       instance)
+   * - R4
+     - Port 3 has 70 to 77 outstanding when ``rst_n`` alone pulses. The
+       partner then acknowledges 78 against pointers at 0, so 78 unwritten
+       entries retire, or the partner waits for 78 forever. A stale
+       acknowledgement within a run retires entries again.
+     - serious
+     - An ``ack_seq`` is acted on only inside the window from the oldest
+       unacknowledged entry to the next unsent one, and is otherwise dropped
+       and counted. A core reset restarts every link at sequence 0 with the
+       link partners reset by ``rst_n``.
+     - stale and out-of-window acknowledgements in ``retry``,
+       ``reset_core`` with the partners reset, link Murphi model
+   * - R5
+     - With one prefetch entry the next read can start only once the entry
+       is sure to leave, which depends on a later ``eg_ready``. A retry then
+       streams one descriptor in two cycles and never catches up, and a
+       depth chosen by cell count alone could land there.
+     - serious
+     - A depth must first stream one descriptor a cycle (depth 2 with the
+       departure credited in the same cycle, or depth 3 with a registered
+       room check). Among those, the one nearest 26,000 slice cells is kept.
+     - ``retry``, which measures the resend rate
+   * - R6
+     - Mirroring maps x to x0 + W - x. M3 (0.036 um) and M5 (0.048 um)
+       tracks cannot both land on the top's tracks, and a slice 122 um wide
+       with 5 um channels misses both.
+     - minor
+     - Edge pins on M5 only, slice width an odd multiple of 0.024 um and
+       slice pitch a multiple of 0.048 um.
+     - floorplan check in CI (each engine pin on its slice pin's x)
+   * - R7
+     - After reset the first set of each handle finds power-up data. It
+       counts a false set on a non-zero count, or reads X in four-state
+       simulation.
+     - minor
+     - All 128 rows of every bank are cleared after each core reset, with
+       ``in_ready`` low meanwhile.
+     - ``reset_core`` (``in_ready`` low through the clear, the first write
+       after it), ``registers`` (error counters zero after a clean run),
+       four-state simulation
+   * - R8
+     - The SRAMs alone are about 150 mW over 0.10 mm2 (1.5 W/mm2). At
+       1.6 W/mm2 with bumps 50 um apart, one feed point a bump gave 2.7%,
+       over the top's share of 2.0%, while the slice's own drop is estimated
+       at 0.3%.
+     - minor
+     - The 3% is split 0.6% to the slice and 2.4% to the top, and the bump
+       pitch and feed are derived in the specification (36 um, fed under
+       16 um pads).
+     - sign-off ``ir`` at both levels
+   * - R9
+     - A queue entry's valid bit behind a clock gate whose enable is off in
+       reset keeps its power-up value, and a stale decrement survives a
+       core reset.
+     - minor
+     - Valid bits, pointers and state machines are never gated, and a
+       gate's enable includes reset.
+     - four-state simulation, ``reset_core`` in mid-traffic
+   * - R10
+     - A double error injected into entry 9 goes out clean by bypass and is
+       acknowledged. Its retirement read is uncorrectable, no decrement is
+       sent, and the handle is never freed, with nothing to show it.
+     - minor
+     - Port and sequence number of each poisoned retirement are logged in
+       ``POISON_LOG``, and the specification states that the engine does not
+       free such a handle.
+     - ``ecc``
+   * - R11
+     - A group-table write reads at edge k and writes at k + 1. A
+       descriptor accepted at k - 1 looks up its group at k on the same
+       single-port SRAM.
+     - minor
+     - ``in_ready`` falls from a registered decision early enough that no
+       accepted lookup meets the read-modify-write.
+     - ``registers``, with group writes during traffic and the order of old
+       and new bitmaps checked
+
+A second reading of the plan, after the interface, the resets and the power
+sign-off were settled, found five more cases.
+
+.. list-table:: Findings of the second reading
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Resolution as designed
+     - Covered by
+   * - ``rst_n`` falls partway through a cycle. Taken straight from the
+       asynchronous synchronizer stages, it reaches synchronously reset
+       registers untimed, so some see it one edge before others, and a
+       group-table write can complete with part of its state reset.
+     - serious
+     - Two plain flops follow each reset synchronizer, so the reset asserts
+       and deasserts on a clock edge, and every functional reset is taken
+       from them as a timed path.
+     - ``reset_core`` in mid-traffic with a group write, four-state
+       simulation
+   * - ``reg_rst_n`` during a group write clears the staged address and data
+       while the core may be capturing them, so the core writes a zeroed
+       bitmap or the wrong group.
+     - serious
+     - The staging registers have no reset and only the request is reset.
+       After ``reg_rst_n`` new requests are held back until the core's
+       acknowledge reads low.
+     - ``reset_reg`` during a group write
+   * - The top's IR-drop check took the SRAMs at their stated power but had
+       no figure for the slices, so its 2.4% share would be checked without
+       the slices' current.
+     - minor
+     - The top's sign-off takes each slice's power from the slice's own run,
+       its default for a hardened block, so the slices' SRAM and cell
+       current flows in the top's mesh. No design change.
+     - the top's sign-off ``ir`` run
+   * - ``ds_ready`` and ``dec_ready`` are registered at both ends of the
+       crossing. Under the usual valid and ready rule, words sent after ready
+       fell would be refused and lost, since the sender cannot see ready in
+       time.
+     - serious
+     - ``ds_ready`` and ``dec_ready`` are advance notice and each valid word
+       is taken. Up to 6 words arrive on ``ds_`` and 2 a link on ``dec_``
+       after ready falls, and the replay buffers and the top's decrement link
+       buffers keep room for them.
+     - ``backpressure`` with a stalled port and stalled free links
+   * - A core reset strands every handle that the engine holds, since none
+       of them will come back on a free link.
+     - serious
+     - The interface requires the buffer manager to reclaim every handle
+       held by the engine whenever ``rst_n`` is asserted.
+     - ``reset_core``, which checks that the testbench's buffer manager
+       reclaims them and that the engine frees nothing stale after the reset

@@ -1,0 +1,677 @@
+===================
+Bise-MRE interface
+===================
+
+The engine ``mre_top`` takes multicast write descriptors from the switch on
+one ingress link, sends each to its member ports on 32 egress links, takes
+the ports' acknowledgements and returns finished handles to the buffer
+manager on four free links. A register port loads the group table and reads
+status. The slice ``mre_slice`` carries eight of the engine's ports and
+connects to the top over three internal links.
+
+All ports of both levels are synchronous to the rising edge of ``clk``,
+except the register port of the engine, which is synchronous to ``reg_clk``,
+and the two resets, which are asynchronous at the engine's pins.
+
+Descriptor
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - handle
+     - the payload's single copy in the shared buffer
+   * - 21:12
+     - group
+     - index into the group table
+   * - 56:22
+     - attributes
+     - carried unchanged to the members
+
+Engine ports
+============
+
+Engine port ``p`` (0 to 31) uses bit ``p`` of the one-bit-a-port buses,
+``eg_desc[57p+56:57p]``, ``eg_seq[8p+7:8p]`` and ``ack_seq[8p+7:8p]``. Free
+link ``b`` (0 to 3) uses ``fr_handle[12b+11:12b]`` and returns only handles
+with ``handle[1:0] = b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a descriptor is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - the engine takes a descriptor in this cycle if offered
+   * - ``in_desc``
+     - in
+     - 57
+     - ``clk``
+     - descriptor
+   * - ``fr_valid``
+     - out
+     - 4
+     - ``clk``
+     - a free handle is offered on link ``b``
+   * - ``fr_ready``
+     - in
+     - 4
+     - ``clk``
+     - the buffer manager takes it
+   * - ``fr_handle``
+     - out
+     - 48
+     - ``clk``
+     - free handle, 12 bits a link
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - 32-bit word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``eg_valid``
+     - out
+     - 32
+     - ``clk``
+     - a descriptor is offered on port ``p``
+   * - ``eg_ready``
+     - in
+     - 32
+     - ``clk``
+     - the link partner takes it
+   * - ``eg_desc``
+     - out
+     - 1824
+     - ``clk``
+     - descriptor, 57 bits a port
+   * - ``eg_seq``
+     - out
+     - 256
+     - ``clk``
+     - its sequence number, 8 bits a port
+   * - ``eg_poison``
+     - out
+     - 32
+     - ``clk``
+     - the descriptor was read back with an uncorrectable error
+   * - ``ack_valid``
+     - in
+     - 32
+     - ``clk``
+     - an acknowledgement is offered on port ``p``
+   * - ``ack_ready``
+     - out
+     - 32
+     - ``clk``
+     - high whenever the port is out of reset
+   * - ``ack_seq``
+     - in
+     - 256
+     - ``clk``
+     - next sequence number the partner expects, 8 bits a port
+   * - ``ack_retry``
+     - in
+     - 32
+     - ``clk``
+     - send again the entries from ``ack_seq`` on
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - shift
+     - chain inputs. Bits ``4s`` to ``4s+3`` go to ``u_slice`` ``s``, bits 16
+       to 19 to the top's own chains.
+   * - ``scan_out``
+     - out
+     - 20
+     - shift
+     - chain outputs, numbered as ``scan_in``
+
+Slice ports
+===========
+
+Slice port ``i`` (0 to 7) is engine port ``8s + i`` of slice ``s`` and uses
+bit ``i`` of the one-bit-a-port buses, ``eg_desc[57i+56:57i]``,
+``eg_seq[8i+7:8i]`` and ``ack_seq[8i+7:8i]``. Decrement link ``j`` (0 or 1)
+uses ``dec_handle[12j+11:12j]`` and ``dec_count[4j+3:4j]``. The ``eg_`` and
+``ack_`` ports behave as the engine's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a top register
+   * - ``ds_valid``
+     - in
+     - 1
+     - a descriptor for this slice, set when any member bit is set
+   * - ``ds_ready``
+     - out
+     - 1
+     - advance notice that the slice can take descriptors
+   * - ``ds_desc``
+     - in
+     - 57
+     - descriptor
+   * - ``ds_members``
+     - in
+     - 8
+     - bit ``i`` set when slice port ``i`` is a member
+   * - ``dec_valid``
+     - out
+     - 2
+     - a decrement on link ``j``
+   * - ``dec_ready``
+     - in
+     - 2
+     - advance notice that the top can take decrements on link ``j``
+   * - ``dec_handle``
+     - out
+     - 24
+     - handle, 12 bits a link
+   * - ``dec_count``
+     - out
+     - 8
+     - decrement, 1 to 8, 4 bits a link
+   * - ``rg_valid``
+     - in
+     - 1
+     - one-cycle register request
+   * - ``rg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``rg_addr``
+     - in
+     - 6
+     - slice register address
+   * - ``rg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``rg_done``
+     - out
+     - 1
+     - one-cycle completion
+   * - ``rg_rdata``
+     - out
+     - 32
+     - read data in the ``rg_done`` cycle, 0 in other cycles
+   * - ``eg_valid``, ``eg_ready``, ``eg_poison``
+     - out, in, out
+     - 8 each
+     - egress link, as the engine's
+   * - ``eg_desc``, ``eg_seq``
+     - out
+     - 456, 64
+     - egress link, as the engine's
+   * - ``ack_valid``, ``ack_ready``, ``ack_retry``
+     - in, out, in
+     - 8 each
+     - acknowledge link, as the engine's
+   * - ``ack_seq``
+     - in
+     - 64
+     - acknowledge link, as the engine's
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as the engine's
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - the slice's four chains
+
+The ``ds_`` and ``rg_`` inputs and ``dec_ready`` come from top registers,
+and ``ds_ready``, the ``dec_`` outputs, ``rg_done`` and ``rg_rdata`` from
+slice registers. ``scan_out`` is tied to 0 in the RTL, and the chains are
+stitched after placement.
+
+Link rules
+==========
+
+Valid and ready
+---------------
+
+The ``in_``, ``fr_``, ``eg_`` and ``ack_`` links use valid and ready. A word
+is transferred at a rising edge of ``clk`` at which both are high. Once
+valid is high, it stays high and the word stays unchanged until the
+transfer, so no word is retracted. The engine keeps this rule on its
+outputs, across a retry too, and expects it on its inputs. ``in_ready`` is
+driven from a register and does not depend on ``in_valid``. ``ack_ready`` is
+high whenever the port is out of reset, so an acknowledgement is
+always taken.
+
+Latency and throughput
+----------------------
+
+A descriptor captured by the ingress register at edge 0 leaves on each
+member port with ``eg_valid`` high in cycle 6, provided the port has no
+backlog, no retry pending and its egress register is empty or departing. The
+engine accepts one descriptor a cycle while nothing downstream is stopped
+and no group-table access is in progress. A descriptor whose group has no
+members is sent to no port. The free links have no specified latency.
+
+Egress and acknowledgement
+--------------------------
+
+Each port numbers its descriptors with 8-bit sequence numbers, from 0 after
+each core reset and modulo 256. A port holds at most 128 descriptors that are
+sent or waiting and not yet retired.
+
+The link partner is a go-back-N receiver. It accepts a descriptor only when
+``eg_seq`` is the number it expects, and discards any other. Its
+acknowledgement carries in ``ack_seq`` the next number it expects, which
+acknowledges all earlier ones. With ``ack_retry`` set it also asks for the
+entries from ``ack_seq`` on to be sent again.
+
+The port keeps ``ack_ptr`` (oldest unacknowledged) and ``high_ptr`` (one past
+the highest sequence number sent since reset). An acknowledgement is in the
+window when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
+In the window, it acknowledges all entries before ``ack_seq``. With
+``ack_retry`` the port then sends the descriptor already in its egress
+register, if any, and after it the entries from ``ack_seq`` on in order, one
+a cycle while ``eg_ready`` is high. A retry counts in ``RETRY`` whether or not
+there is anything to send again. An acknowledgement outside the window is
+dropped, changes nothing, and counts in ``ACK_DROP``.
+
+Each acknowledged entry is retired once, in sequence order, and yields one
+decrement of its handle, except as described under Errors. A resent
+descriptor keeps its sequence number and its data.
+
+Free links
+----------
+
+A handle is offered on free link ``handle[1:0]`` once its count reaches zero.
+Each handle accepted on ``in_`` is returned exactly once, unless it was
+lost to a poisoned retirement or a count fault (see Errors) or to a core
+reset. On one link, handles leave in the order in which their counts reached
+zero.
+
+Advance notice between top and slice
+------------------------------------
+
+``ds_ready`` and ``dec_ready`` are advance notice. The receiver takes each
+word whose valid is high, whatever the state of ready.
+
+* The top puts a word on ``ds_`` in cycle ``t`` only if ``ds_ready`` was high
+  in cycle ``t - 6``. Up to six words can therefore arrive after ``ds_ready``
+  first reads low. The slice raises ``ds_ready`` only while each port's
+  replay buffer has room for all words that can still arrive.
+* The slice puts a word on decrement link ``j`` in cycle ``t`` only if
+  ``dec_ready[j]`` was high in cycle ``t - 2``. Up to two words a link can
+  therefore arrive after ``dec_ready[j]`` first reads low. The top raises
+  ``dec_ready[j]`` only while that link's buffer has room for all words that
+  can still arrive on it.
+
+Slice register bus
+------------------
+
+The top sends one access at a time on ``rg_``, as a one-cycle ``rg_valid``
+with ``rg_write``, ``rg_addr`` and ``rg_wdata``. The slice answers with a
+one-cycle ``rg_done`` at most 4 cycles later. For a read, ``rg_rdata`` holds
+the data in the ``rg_done`` cycle. The next access starts after ``rg_done``.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``.
+
+#. The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It keeps them unchanged until ``reg_ack`` rises.
+#. The engine performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` holds the data while ``reg_ack`` is high.
+#. The master lowers ``reg_req``.
+#. The engine lowers ``reg_ack``. The master raises the next request only
+   after ``reg_ack`` is low.
+
+Once high, ``reg_ack`` stays high until ``reg_req`` falls. With both domains
+out of reset and ``clk`` running, ``reg_ack`` rises within 16 ``reg_clk``
+cycles of ``reg_req`` rising and falls within 8 ``reg_clk`` cycles of
+``reg_req`` falling. ``reg_rdata`` is not specified while ``reg_ack`` is low.
+
+Registers
+=========
+
+``reg_addr`` is a word address. Addresses not listed read 0 and ignore
+writes. A register marked "write clears" is cleared by a write of any value.
+Counters of 16 bits saturate at 0xFFFF, and events that fall in one cycle
+are all counted.
+
+.. list-table:: Engine registers
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000 to 0x3FF
+     - ``GROUP[g]``
+     - RW
+     - member bitmap of group ``g``, bit ``p`` = engine port ``p``
+   * - 0x400
+     - ``ID``
+     - RO
+     - 0x4D524531
+   * - 0x401
+     - ``STATUS``
+     - RO
+     - bit 0: count-bank clear in progress. Other bits read 0.
+   * - 0x402
+     - ``SET_NONZERO``
+     - RO, write clears
+     - sets that found a non-zero count, 16 bits
+   * - 0x403
+     - ``UNDERFLOW``
+     - RO, write clears
+     - decrements larger than the count, 16 bits
+   * - 0x404
+     - ``EMPTY_GROUP``
+     - RO, write clears
+     - writes whose group had no members, 16 bits
+   * - 0x405
+     - ``WRITES``
+     - RO, write clears
+     - accepted writes, 32 bits, wrapping
+   * - 0x800 + 64s + a
+     - slice ``s``, register ``a``
+     -
+     - see the slice registers, ``s`` 0 to 3, ``a`` 0 to 63
+
+Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
+``a = 4i + k``, so the registers of engine port ``p`` lie at
+``0x800 + 64 (p / 8) + 4 (p % 8) + k``.
+
+.. list-table:: Slice registers
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - a
+     - Name
+     - Access
+     - Content
+   * - 4i + 0
+     - ``PORT_STATUS``
+     - RO
+     - [7:0] ``wr_ptr``, [15:8] ``ack_ptr``, [23:16] ``send_ptr``,
+       [31:24] ``high_ptr``, taken in one cycle
+   * - 4i + 1
+     - ``ACK_DROP``
+     - RO, write clears
+     - acknowledgements outside the window, 16 bits
+   * - 4i + 2
+     - ``RETRY``
+     - RO, write clears
+     - retry requests in the window, 16 bits
+   * - 4i + 3
+     - ``ECC``
+     - RO, write clears
+     - [15:0] corrected reads, [31:16] uncorrectable reads, 16 bits each
+   * - 0x20
+     - ``ERR_INJECT``
+     - RW
+     - bit 0 arm (clears itself after the injection), [3:1] port, bit 4
+       double, [10:5] bit position. Other bits read 0.
+   * - 0x21
+     - ``POISON_LOG``
+     - RO, write clears
+     - bit 31 valid, [18:16] port, [7:0] sequence number of the most recent
+       poisoned retirement. Other bits read 0.
+
+The group table is an SRAM. Its contents are unknown at power-up, so the
+groups in use must be written before any descriptor names them, and they are
+kept through either reset.
+
+Errors
+======
+
+Errors are counted and do not stop traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Condition
+     - Outcome
+     - Counted in
+   * - set on a non-zero count
+     - the count is overwritten with the new member count
+     - ``SET_NONZERO``
+   * - decrement larger than the count
+     - the count is left at zero and nothing is freed
+     - ``UNDERFLOW``
+   * - group with no members
+     - no port gets the descriptor, the handle is freed on its free link
+     - ``EMPTY_GROUP``
+   * - single-bit error on a replay read
+     - corrected, the descriptor or handle is used as corrected
+     - ``ECC`` [15:0] of the port
+   * - double error on a read for sending
+     - sent with ``eg_poison`` high, ``eg_desc`` as read
+     - ``ECC`` [31:16] of the port
+   * - double error on a read for retirement
+     - the entry retires with no decrement, and the engine does not free its
+       handle
+     - ``ECC`` [31:16], ``POISON_LOG``
+   * - acknowledgement outside the window
+     - dropped
+     - ``ACK_DROP`` of the port
+
+Each replay read whose data goes to the prefetch buffer or to retirement
+and finds an error is counted, so an entry read more than once is counted
+more than once. A read discarded by a retry is not counted. A retirement that takes its handle from the
+handle window (the entry is among the newest 16 written) reads no replay data
+and always sends its decrement. A set of zero on a non-zero count counts in
+both ``SET_NONZERO`` and ``EMPTY_GROUP`` and frees the handle. A handle left
+behind by a poisoned retirement must be reclaimed by the buffer manager from
+``POISON_LOG``, which holds only the most recent one.
+
+Error injection
+---------------
+
+A write to ``ERR_INJECT`` with bit 0 set arms an injection in that slice. The
+next replay write of the chosen port then flips codeword bit POS, or bits POS
+and (POS + 1) mod 64 when bit 4 is set, and the arm bit clears. Only the
+replay copy is corrupted. The copy sent by bypass and the handle window stay
+clean, so the error shows only when the entry is read, which happens when it
+is sent from a backlog or a retry, or retired after 16 newer entries have
+been written. Bit positions follow the SEC-DED code of *Bise-MRE
+specification, Memories*.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - two accepted writes with one handle before it is freed
+     - The buffer manager must not do this. If it does, the second set
+       overwrites the count and counts in ``SET_NONZERO``. The handle is
+       freed when the overwritten count reaches zero, which can be before
+       all copies are acknowledged, and later decrements count in
+       ``UNDERFLOW``.
+   * - a set and a decrement for one bank in one cycle
+     - The set is performed and the decrement waits in the bank queue.
+   * - two updates to one count-bank row in consecutive cycles, any slots
+     - The second takes the row from the bypass register. The result is as
+       if they were performed one after the other.
+   * - equal handles on several decrement links, or a decrement of a handle
+       that is already waiting
+     - merged into one update whose count is the sum. Within a slice, equal
+       handles retired by several ports are merged likewise.
+   * - a group-table read or write against ingress lookups
+     - ``in_ready`` falls first. Writes accepted before ``reg_req``
+       rises use the old bitmap, and writes accepted after ``reg_ack``
+       rises use the new one. The writes in between use the old bitmap up to
+       one point and the new one after it.
+   * - a sending read (retry or backlog) and a retirement read on one port
+     - Sending goes first while the prefetch buffer has room, counting reads
+       in flight, and retirement takes the idle cycles. A retry streams one
+       descriptor a cycle.
+   * - a read and a write of one replay entry
+     - never at one edge, since an entry is readable from the cycle after
+       its write
+   * - a retry while the egress register holds a descriptor
+     - That descriptor leaves first, then the entries from ``ack_seq``.
+   * - a retry while an earlier retry is still being sent
+     - Sending restarts from the new ``ack_seq``.
+   * - after a retry, an acknowledgement past the entries sent again
+     - The order is free. The port may send acknowledged entries again, and
+       the partner discards them.
+   * - an acknowledgement outside the window
+     - dropped and counted in ``ACK_DROP``, with or without ``ack_retry``
+   * - a counter event and a write that clears the counter, in one cycle
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - a register read of a value that changes during the access
+     - The order is free. The read returns the value of one cycle.
+   * - a write to ``ERR_INJECT`` in the cycle of an injection
+     - The order is free. The injection uses either the old setting, and the
+       write then arms a new one, or the written setting.
+   * - a register access during the count-bank clear
+     - performed normally, and ``STATUS`` bit 0 reads 1
+   * - a register access while ``rst_n`` is asserted
+     - waits. ``reg_ack`` rises once the core is out of reset and has
+       performed it.
+
+Resets
+======
+
+Each reset must be asserted for at least four cycles of its own clock with
+that clock running. No port accepts a transfer while the logic behind it is
+in reset. While ``rst_n`` is asserted the engine holds ``in_ready``,
+``fr_valid``, ``eg_valid`` and ``ack_ready`` low, and while ``reg_rst_n`` is
+asserted it holds ``reg_ack`` low. Each output is low from the fourth edge of
+its clock after the reset pin falls. Inside the engine, a slice in reset
+holds ``ds_ready``, ``dec_valid`` and ``rg_done`` low, and the top holds
+``ds_valid``, ``rg_valid`` and ``dec_ready`` low.
+
+Core reset alone
+----------------
+
+``rst_n`` resets the whole ``clk`` domain: pointers, queues, counters, slice
+registers, error injection and the poison log. The group table keeps its
+contents. All links restart at sequence number 0, so the link partners must
+be reset with ``rst_n``. The engine forgets the handles it holds, and the
+buffer manager must reclaim, whenever ``rst_n`` is asserted, every handle it
+has sent on ``in_`` and not received back on ``fr_``. A transfer that
+completes on any link after ``rst_n`` falls is void on both sides. After the
+reset the engine frees no handle that it took before it.
+
+A register access that the core had not finished is performed again once the
+core is out of reset, provided ``reg_req`` is still high. A group write
+written twice gives the same bitmap, a write to a counter clears it again, and
+a read returns the value after the reset. An access whose ``reg_ack`` had
+already risen is complete.
+
+Register-port reset alone
+-------------------------
+
+``reg_rst_n`` resets the request state and ``reg_ack`` of the ``reg_clk``
+side. The staged ``reg_write``, ``reg_addr`` and ``reg_wdata`` have no reset
+and keep their values. Traffic continues, and the group table, counters and
+slice registers are unchanged. An access in progress is either performed
+entirely or not at all, so a group write leaves the old or the new bitmap.
+
+First cycles after a reset
+--------------------------
+
+The synchronized core reset ends at the fourth ``clk`` edge after ``rst_n``
+rises, and each slice leaves reset one cycle later. The four count banks then
+write zero to all 128 rows, one a cycle. During these 128 cycles ``STATUS``
+bit 0 reads 1 and ``in_ready`` is low. ``in_ready`` may rise in the cycle
+after the clear, about 133 cycles after ``rst_n`` rises, and a write offered
+from the end of the reset is accepted in the first cycle in which
+``in_ready`` is high. ``ack_ready`` is high from the first cycle after the
+slice leaves reset. Register accesses are performed during the clear.
+
+The ``reg_clk`` side leaves reset at the fourth ``reg_clk`` edge after
+``reg_rst_n`` rises. It takes no new request until the core's acknowledge
+reads low on its side, which ends any access the core had already taken. A
+request raised in the first ``reg_clk`` cycle after the reset ends is
+therefore accepted once the core's acknowledge reads low, and the master
+keeps ``reg_req`` high until ``reg_ack`` rises as usual.
