@@ -28,9 +28,10 @@ Testbench runs are named as in *Bise-MRE specification, Verification*.
      - A 16-entry handle window in flops per port, written at issue and
        indexed by ``seq[3:0]``. Retirement reads the replay buffer only for
        entries that have aged out of it.
-     - reference model's read-port load (at most 0.85) and retirement-read
-       rate, ``workload`` at 1.0 write a cycle, and a ``backpressure`` case
-       whose egress stall pushes retirement past the window
+     - performance model's read-port load (at most 0.85) and retirement-read
+       rate, the ``workload`` run (one write a cycle not met, see T1), and a
+       ``backpressure`` case whose egress stall pushes retirement past the
+       window
    * - R2
      - Handles 0x040 and 0x044 share bank 0, row 2, in slots 0 and 1. Sent
        back to back, the second reads row 2 at the edge at which the first
@@ -185,3 +186,44 @@ sign-off were settled, found five more cases.
        held by the engine whenever ``rst_n`` is asserted.
      - ``reset_core``, which checks that the testbench's buffer manager
        reclaims them and that the engine frees nothing stale after the reset
+
+Model checking of the link and the sustained run of the RTL found two more
+cases after the plan was fixed.
+
+.. list-table:: Findings of the models and the sustained run
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A partner asks twice for a retry of entry ``s``, takes the resent
+       ``s`` with ``s + 1`` and ``s + 2`` behind it, and acknowledges
+       ``s + 3`` behind the second retry. The second retry moves
+       ``send_ptr`` back to ``s`` and the acknowledgement moves ``ack_ptr``
+       past it, so entries retire while the port still sends them. A read of
+       a retired entry sends another entry's data under the old number, or
+       X.
+     - serious
+     - Send restart: an acknowledgement in the window whose ``ack_seq`` lies
+       past the port's fetch point restarts sending at ``ack_seq`` as a
+       retry does, without counting a retry.
+     - link Murphi model, ``retry`` (two retries of one entry behind an
+       acknowledgement of the resend)
+   * - T1
+     - The sustained run with one retry in ten first transmissions, in the
+       performance model with pool and bank queues of 500, accepts 0.715
+       writes a cycle (0.732 with partners always ready). Each retry makes
+       its port's retirement lag, equal handles merge poorly (1.46
+       retirements per decrement word against 2.0 needed), and the count
+       banks saturate.
+     - serious
+     - None yet. Retirement in slice order, with one decrement per write
+       and slice, reaches 0.846 to 0.922 in the model and changes the
+       architecture, so it is a proposal for review. No configuration
+       reaches one write a cycle under the specified retry timing.
+     - ``workload`` (0.478 writes a cycle), the performance model's runs
+       (*Bise-MRE specification, Sustained throughput*)

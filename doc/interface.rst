@@ -320,8 +320,8 @@ valid is high, it stays high and the word stays unchanged until the
 transfer, so no word is retracted. The engine keeps this rule on its
 outputs, across a retry too, and expects it on its inputs. ``in_ready`` is
 driven from a register and does not depend on ``in_valid``. ``ack_ready`` is
-high whenever the port is out of reset, so an acknowledgement is
-always taken.
+high from the end of the reset (see Resets) until the next reset, so an
+acknowledgement is always taken.
 
 Latency and throughput
 ----------------------
@@ -330,8 +330,9 @@ A descriptor captured by the ingress register at edge 0 leaves on each
 member port with ``eg_valid`` high in cycle 6, provided the port has no
 backlog, no retry pending and its egress register is empty or departing. The
 engine accepts one descriptor a cycle while nothing downstream is stopped
-and no group-table access is in progress. A descriptor whose group has no
-members is sent to no port. The free links have no specified latency.
+and no group-table access is in progress. Under sustained retries it
+accepts fewer (*Bise-MRE specification, Sustained throughput*). A descriptor
+whose group has no members is sent to no port. The free links have no specified latency.
 
 Egress and acknowledgement
 --------------------------
@@ -340,21 +341,49 @@ Each port numbers its descriptors with 8-bit sequence numbers, from 0 after
 each core reset and modulo 256. A port holds at most 128 descriptors that are
 sent or waiting and not yet retired.
 
-The link partner is a go-back-N receiver. It accepts a descriptor only when
-``eg_seq`` is the number it expects, and discards any other. Its
-acknowledgement carries in ``ack_seq`` the next number it expects, which
-acknowledges all earlier ones. With ``ack_retry`` set it also asks for the
-entries from ``ack_seq`` on to be sent again.
+The link partner is a go-back-N receiver, and the port relies on it as
+follows.
+
+* It accepts a descriptor only when ``eg_seq`` is the number it expects, and
+  discards any other.
+* Its acknowledgement carries in ``ack_seq`` the next number it expects, which
+  acknowledges all earlier ones. Acknowledgements may be merged, and any of
+  them may carry ``ack_retry``, which asks for the entries from ``ack_seq``
+  on to be sent again.
+* It asks for a retry for every descriptor that arrives damaged and for
+  every one that is missing, which shows as a later number arriving first.
+  It may leave out a request while an earlier one for the same number is
+  still outstanding. The port has no timer, so a descriptor lost without a
+  retry request stops the link for good.
+* The wires between port and partner never lose, duplicate or reorder a
+  word in either direction.
+* It is reset with ``rst_n`` (see Resets).
 
 The port keeps ``ack_ptr`` (oldest unacknowledged) and ``high_ptr`` (one past
 the highest sequence number sent since reset). An acknowledgement is in the
 window when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
-In the window, it acknowledges all entries before ``ack_seq``. With
-``ack_retry`` the port then sends the descriptor already in its egress
-register, if any, and after it the entries from ``ack_seq`` on in order, one
-a cycle while ``eg_ready`` is high. A retry counts in ``RETRY`` whether or not
-there is anything to send again. An acknowledgement outside the window is
-dropped, changes nothing, and counts in ``ACK_DROP``.
+In the window, it acknowledges all entries before ``ack_seq``. An
+acknowledgement outside the window is dropped, changes nothing, and counts in
+``ACK_DROP``.
+
+An acknowledgement in the window restarts sending at ``ack_seq`` in two
+cases: it carries ``ack_retry``, or ``ack_seq`` lies past every entry that
+the port has already taken for sending (the one in its egress register, its
+prefetch buffer and a read in flight). Only the first counts in ``RETRY``, and
+it counts whether or not there is anything to send again. The second case
+arises after a retry, when the partner acknowledges original copies that it
+received before the resent ones. Without it the port would go on sending
+entries that have already retired.
+
+After the edge at which a restarting acknowledgement is transferred, at most
+two descriptors of the old stream are transferred, the one in the egress
+register first and the next in sequence after it. With ``ack_retry`` set only
+the one in the egress register leaves, so counting a descriptor transferred
+at the same edge as the acknowledgement there are again at most two. The
+entries from ``ack_seq`` on then follow in order, one a cycle while
+``eg_ready`` is high. An acknowledgement in the window that does not restart
+sending leaves the order unchanged, so acknowledged entries that the port had
+already taken still leave and the partner discards them.
 
 Each acknowledged entry is retired once, in sequence order, and yields one
 decrement of its handle, except as described under Errors. A resent
@@ -369,6 +398,15 @@ lost to a poisoned retirement or a count fault (see Errors) or to a core
 reset. On one link, handles leave in the order in which their counts reached
 zero.
 
+Each bank holds up to nine freed handles, eight in a queue and one in the
+``fr_`` output register, so ``fr_ready`` may stay low for a while without
+loss. The bank reserves a place for every handle that may still be freed:
+those in its update stages and those of the writes between the ingress
+register and the bank, one write that may be accepted in the current cycle
+included. It takes a decrement from its queue only when one more free still
+fits, and it lets ``in_ready`` rise only when two more fit. A stalled free
+link therefore stops decrements first and then the ingress.
+
 Advance notice between top and slice
 ------------------------------------
 
@@ -377,21 +415,34 @@ word whose valid is high, whatever the state of ready.
 
 * The top puts a word on ``ds_`` in cycle ``t`` only if ``ds_ready`` was high
   in cycle ``t - 6``. Up to six words can therefore arrive after ``ds_ready``
-  first reads low. The slice raises ``ds_ready`` only while each port's
-  replay buffer has room for all words that can still arrive.
+  first reads low. ``ds_ready`` is high in cycle ``t`` only if in cycle
+  ``t - 2`` every port of the slice held at most 118 entries written and not
+  retired. The ten places left cover every word that can still be written
+  into a replay buffer.
 * The slice puts a word on decrement link ``j`` in cycle ``t`` only if
   ``dec_ready[j]`` was high in cycle ``t - 2``. Up to two words a link can
-  therefore arrive after ``dec_ready[j]`` first reads low. The top raises
-  ``dec_ready[j]`` only while that link's buffer has room for all words that
-  can still arrive on it.
+  therefore arrive after ``dec_ready[j]`` first reads low. Each link ends in
+  a buffer of four words at the top. ``dec_ready[j]`` is high in cycle
+  ``t + 1`` only if the words left in that buffer at the end of cycle ``t``,
+  not counting the word arriving in cycle ``t``, plus the number of cycles
+  among ``t - 2``, ``t - 1`` and ``t`` in which ``dec_ready[j]`` was high, is
+  at most three.
+
+A decrement word carries a count from 1 to 8. The slice merges equal handles
+retired by its ports, and a count above 8 can build up only when a handle is
+reissued before it is freed. Such a count is split into 8 on link 0 and the
+rest on link 1 in one cycle, or, when only link 0 may send, sent as 8 with
+the rest kept for a later word.
 
 Slice register bus
 ------------------
 
 The top sends one access at a time on ``rg_``, as a one-cycle ``rg_valid``
 with ``rg_write``, ``rg_addr`` and ``rg_wdata``. The slice answers with a
-one-cycle ``rg_done`` at most 4 cycles later. For a read, ``rg_rdata`` holds
-the data in the ``rg_done`` cycle. The next access starts after ``rg_done``.
+one-cycle ``rg_done`` two cycles after ``rg_valid``. For a read,
+``rg_rdata`` holds in the ``rg_done`` cycle the register's value of the
+cycle after ``rg_valid``. A write takes effect at the edge that ends the
+``rg_done`` cycle. The next access starts after ``rg_done``.
 
 Register port
 -------------
@@ -406,10 +457,11 @@ The register port uses a four-phase handshake on ``reg_clk``.
 #. The engine lowers ``reg_ack``. The master raises the next request only
    after ``reg_ack`` is low.
 
-Once high, ``reg_ack`` stays high until ``reg_req`` falls. With both domains
-out of reset and ``clk`` running, ``reg_ack`` rises within 16 ``reg_clk``
-cycles of ``reg_req`` rising and falls within 8 ``reg_clk`` cycles of
-``reg_req`` falling. ``reg_rdata`` is not specified while ``reg_ack`` is low.
+Once high, ``reg_ack`` stays high until ``reg_req`` falls, and it falls at
+the first ``reg_clk`` edge at which ``reg_req`` is sampled low. With both
+domains out of reset and ``clk`` running, ``reg_ack`` rises within 16
+``reg_clk`` cycles of ``reg_req`` rising. ``reg_rdata`` is not specified while
+``reg_ack`` is low.
 
 Registers
 =========
@@ -417,7 +469,10 @@ Registers
 ``reg_addr`` is a word address. Addresses not listed read 0 and ignore
 writes. A register marked "write clears" is cleared by a write of any value.
 Counters of 16 bits saturate at 0xFFFF, and events that fall in one cycle
-are all counted.
+are all counted. Events that fall in the cycle in which a clear takes effect
+are counted after the clear. An engine counter then reads the number of
+those events, up to four for ``SET_NONZERO`` and ``UNDERFLOW``, and a slice
+counter reads 1.
 
 .. list-table:: Engine registers
    :header-rows: 1
@@ -500,6 +555,10 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
      - bit 31 valid, [18:16] port, [7:0] sequence number of the most recent
        poisoned retirement. Other bits read 0.
 
+A slice register write takes effect one edge after ``rg_done``. A poisoned
+retirement in that cycle is logged and the clear is lost. When ports of one
+slice log in the same cycle, the lowest port is kept.
+
 The group table is an SRAM. Its contents are unknown at power-up, so the
 groups in use must be written before any descriptor names them, and they are
 kept through either reset.
@@ -541,9 +600,11 @@ Errors are counted and do not stop traffic.
 
 Each replay read whose data goes to the prefetch buffer or to retirement
 and finds an error is counted, so an entry read more than once is counted
-more than once. A read discarded by a retry is not counted. A retirement that takes its handle from the
-handle window (the entry is among the newest 16 written) reads no replay data
-and always sends its decrement. A set of zero on a non-zero count counts in
+more than once. A read still in flight when a restart takes effect is
+discarded and not counted. An entry that had already reached the prefetch
+buffer was counted, even if the restart then discards it. A retirement that
+takes its handle from the handle window (the entry is among the newest 16
+written) reads no replay data and always sends its decrement. A set of zero on a non-zero count counts in
 both ``SET_NONZERO`` and ``EMPTY_GROUP`` and frees the handle. A handle left
 behind by a poisoned retirement must be reclaimed by the buffer manager from
 ``POISON_LOG``, which holds only the most recent one.
@@ -554,11 +615,13 @@ Error injection
 A write to ``ERR_INJECT`` with bit 0 set arms an injection in that slice. The
 next replay write of the chosen port then flips codeword bit POS, or bits POS
 and (POS + 1) mod 64 when bit 4 is set, and the arm bit clears. Only the
-replay copy is corrupted. The copy sent by bypass and the handle window stay
-clean, so the error shows only when the entry is read, which happens when it
-is sent from a backlog or a retry, or retired after 16 newer entries have
-been written. Bit positions follow the SEC-DED code of *Bise-MRE
-specification, Memories*.
+replay copy is corrupted. The handle window, the copy sent by bypass and the
+copy that enters the prefetch buffer straight from the issue register stay
+clean. The error shows only when the entry is read from the replay buffer:
+when it is sent again after a restart, when it is sent from a backlog that
+it joined behind entries not yet read, or when it retires after 16 newer
+entries have been written. Bit positions follow the SEC-DED code of
+*Bise-MRE specification, Memories*.
 
 Requests that meet
 ==================
@@ -578,12 +641,16 @@ Requests that meet
    * - a set and a decrement for one bank in one cycle
      - The set is performed and the decrement waits in the bank queue.
    * - two updates to one count-bank row in consecutive cycles, any slots
-     - The second takes the row from the bypass register. The result is as
+     - The second takes the row from the row register. The result is as
        if they were performed one after the other.
    * - equal handles on several decrement links, or a decrement of a handle
        that is already waiting
-     - merged into one update whose count is the sum. Within a slice, equal
-       handles retired by several ports are merged likewise.
+     - Merged into one update whose count is the sum, except that a waiting
+       entry at the head of its queue takes no merge and the later
+       decrement follows as an update of its own. Within a slice, equal
+       handles retired by several ports are merged likewise while their
+       entry has not yet been sent. The resulting count is the same in
+       every case.
    * - a group-table read or write against ingress lookups
      - ``in_ready`` falls first. Writes accepted before ``reg_req``
        rises use the old bitmap, and writes accepted after ``reg_ack``
@@ -600,18 +667,25 @@ Requests that meet
      - That descriptor leaves first, then the entries from ``ack_seq``.
    * - a retry while an earlier retry is still being sent
      - Sending restarts from the new ``ack_seq``.
-   * - after a retry, an acknowledgement past the entries sent again
-     - The order is free. The port may send acknowledged entries again, and
-       the partner discards them.
+   * - after a retry, an acknowledgement past every entry taken for sending
+     - Sending restarts at ``ack_seq`` as for a retry, and ``RETRY`` does
+       not count it.
+   * - after a retry, an acknowledgement that falls among the entries
+       already taken for sending
+     - Those entries leave in order and the partner discards the ones below
+       ``ack_seq``.
    * - an acknowledgement outside the window
      - dropped and counted in ``ACK_DROP``, with or without ``ack_retry``
    * - a counter event and a write that clears the counter, in one cycle
-     - The order is free. The counter reads 0 or 1 afterwards.
+     - The event is counted after the clear (see Registers).
    * - a register read of a value that changes during the access
      - The order is free. The read returns the value of one cycle.
-   * - a write to ``ERR_INJECT`` in the cycle of an injection
-     - The order is free. The injection uses either the old setting, and the
-       write then arms a new one, or the written setting.
+   * - a write to ``ERR_INJECT`` and an injection at the same edge
+     - The injection uses the old setting, and the written setting replaces
+       it, armed if bit 0 is set. A replay write after that edge uses the
+       written setting.
+   * - a poisoned retirement and a write that clears ``POISON_LOG``
+     - The retirement is logged (see Registers).
    * - a register access during the count-bank clear
      - performed normally, and ``STATUS`` bit 0 reads 1
    * - a register access while ``rst_n`` is asserted
@@ -625,10 +699,24 @@ Each reset must be asserted for at least four cycles of its own clock with
 that clock running. No port accepts a transfer while the logic behind it is
 in reset. While ``rst_n`` is asserted the engine holds ``in_ready``,
 ``fr_valid``, ``eg_valid`` and ``ack_ready`` low, and while ``reg_rst_n`` is
-asserted it holds ``reg_ack`` low. Each output is low from the fourth edge of
-its clock after the reset pin falls. Inside the engine, a slice in reset
-holds ``ds_ready``, ``dec_valid`` and ``rg_done`` low, and the top holds
-``ds_valid``, ``rg_valid`` and ``dec_ready`` low.
+asserted it holds ``reg_ack`` low.
+
+.. list-table:: Outputs low after the reset pin falls
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Outputs
+     - Low from
+   * - ``in_ready``, ``fr_valid``
+     - third ``clk`` edge
+   * - ``eg_valid``, ``ack_ready``
+     - fourth ``clk`` edge
+   * - ``reg_ack``
+     - third ``reg_clk`` edge
+
+Inside the engine, a slice in reset holds ``ds_ready``, ``dec_valid`` and
+``rg_done`` low, and the top holds ``ds_valid``, ``rg_valid`` and
+``dec_ready`` low.
 
 Core reset alone
 ----------------
@@ -660,18 +748,33 @@ entirely or not at all, so a group write leaves the old or the new bitmap.
 First cycles after a reset
 --------------------------
 
-The synchronized core reset ends at the fourth ``clk`` edge after ``rst_n``
-rises, and each slice leaves reset one cycle later. The four count banks then
-write zero to all 128 rows, one a cycle. During these 128 cycles ``STATUS``
-bit 0 reads 1 and ``in_ready`` is low. ``in_ready`` may rise in the cycle
-after the clear, about 133 cycles after ``rst_n`` rises, and a write offered
-from the end of the reset is accepted in the first cycle in which
-``in_ready`` is high. ``ack_ready`` is high from the first cycle after the
-slice leaves reset. Register accesses are performed during the clear.
+Edges are counted from the first ``clk`` edge after ``rst_n`` rises.
+
+.. list-table:: Core reset release
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 4
+     - The synchronized core reset ends. The top's registers leave reset at
+       the next edge.
+   * - 5
+     - Each slice's reset input, driven from a top register, rises.
+   * - 6
+     - ``ack_ready`` rises.
+   * - 5 to 132
+     - The four count banks write zero to all 128 rows, one a cycle.
+       ``STATUS`` bit 0 reads 1 until edge 132, and ``in_ready`` is low.
+   * - 133
+     - ``in_ready`` rises, unless another cause holds it low.
+
+A write offered from the end of the reset is accepted in the first cycle in
+which ``in_ready`` is high. Register accesses are performed during the clear.
 
 The ``reg_clk`` side leaves reset at the fourth ``reg_clk`` edge after
-``reg_rst_n`` rises. It takes no new request until the core's acknowledge
-reads low on its side, which ends any access the core had already taken. A
-request raised in the first ``reg_clk`` cycle after the reset ends is
-therefore accepted once the core's acknowledge reads low, and the master
-keeps ``reg_req`` high until ``reg_ack`` rises as usual.
+``reg_rst_n`` rises. It takes no new request until both the core's
+acknowledge and its busy level read low on its side, which ends any access
+the core had already taken. A request raised in the first ``reg_clk`` cycle
+after the reset ends is therefore accepted once the core is idle, and the
+master keeps ``reg_req`` high until ``reg_ack`` rises as usual.

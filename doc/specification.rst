@@ -22,23 +22,25 @@ Engine port ``p`` is port ``p % 8`` of slice ``p / 8``.
 
    * - Level
      - Contents
-     - Cells
+     - Cells, planned / synthesized
      - SRAMs
    * - ``mre_slice``
      - eight ports with their replay buffers, the coalescer, slice registers
-     - 26,000
+     - 26,000 / 26,418
      - 8 x ``fakeregfile_128x64``
    * - ``mre_top``
      - ingress, group table, issue, decrement merge, four count banks,
        register port
-     - 14,000 (top logic)
+     - 14,000 / 16,278 (top logic)
      - 1 x ``fakeram_256x128``, 4 x ``fakeregfile_128x64``
    * - engine
      - top and four slices
-     - 118,000
+     - 118,000 / 121,950
      - 37
 
-Cell counts are planning estimates until the first synthesis. The ports,
+The synthesized counts are those of the placement runs ``slice_place_09``
+and ``top_place_01`` in the runs table. Of the top's cells, the decrement
+merge takes about 10,900 and each count bank about 700. The ports,
 registers, link rules and reset behaviour seen from outside are specified in
 *Bise-MRE interface*.
 
@@ -61,7 +63,7 @@ cycle to the top.
 At the top, the decrement merge takes the eight decrement links of the four
 slices, merges equal handles and queues each decrement by bank. A count bank
 performs one update a cycle. An update that brings a count to zero pushes the
-handle into the bank's free FIFO, which drives one of the four free links.
+handle into the bank's free queue, which drives one of the four free links.
 
 Pipeline
 ========
@@ -96,11 +98,11 @@ both high in cycle -1).
    * - 4
      - slice
      - Slice input register at the north pins. The engine crossing ends
-       here.
+       here. One SEC-DED encoder after it serves all eight ports.
    * - 5
      - slice
-     - Port issue register: sequence number, SEC-DED encode and replay
-       write.
+     - Replay write at the port's sequence number, and the port's issue
+       register, which holds the descriptor for the bypass.
    * - 6
      - slice
      - Egress register, loaded by bypass when the port has no backlog and
@@ -124,7 +126,7 @@ Units
      - Function
    * - top
      - ``mre_ingress``
-     - ingress register, ``in_ready`` register
+     - ingress register, ``in_ready`` register, count-bank clear counter
    * - top
      - ``mre_group_table``
      - group SRAM, word select, register read and read-modify-write
@@ -133,25 +135,26 @@ Units
      - population count, set to the bank, per-slice copies
    * - top
      - ``mre_dec_merge``
-     - input registers and buffers of the eight decrement links,
-       ``dec_ready``, merge by handle, four bank queues
+     - buffers of the eight decrement links, ``dec_ready``, merge by
+       handle, four bank queues of two halves each
    * - top
      - ``mre_count_bank`` x 4
-     - update loop with row bypass, free FIFO and free link
+     - update loop with row register, free queue, free link and the free
+       reservation
    * - top
      - ``mre_reg_port``
      - register handshake on ``reg_clk``, crossing, register decode, status
        and counters, slice register bus
    * - slice
      - ``mre_slice_in``
-     - input register, ``ds_ready``, broadcast to the ports
+     - input register, SEC-DED encoder, ``ds_ready``, broadcast to the ports
    * - slice
      - ``mre_port`` x 8
-     - pointers, issue and encode, handle window, read arbiter, prefetch,
+     - pointers, replay write, handle window, read arbiter, prefetch,
        decode, egress, acknowledge, retry, retirement
    * - slice
      - ``mre_coalescer``
-     - retirement merge, two decrement links
+     - lane queues, retirement merge, pool, two decrement links
    * - slice
      - ``mre_slice_regs``
      - per-port counters, error injection, poison log
@@ -162,8 +165,10 @@ Units
 
 Sizes are set in the package ``mre_pkg``: ``DESC_W`` 57, ``HANDLE_W`` 12,
 ``GROUP_W`` 10, ``SEQ_W`` 8, ``CODE_W`` 64, ``PORTS`` 8, ``SLICES`` 4,
-``ENGINE_PORTS`` 32, ``WINDOW`` 16, ``PREFETCH_DEPTH`` 2, ``COUNT_W`` 6 and
-``DEC_COUNT_W`` 4.
+``ENGINE_PORTS`` 32, ``WINDOW`` 16, ``PREFETCH_DEPTH`` 2, ``COUNT_W`` 6,
+``DEC_COUNT_W`` 4, ``RETIRE_QUEUE_DEPTH`` 3, ``COALESCE_DEPTH`` 16,
+``DEC_BUFFER_DEPTH`` 4, ``MERGE_DEPTH`` 16, ``MERGE_AGE`` 16 and
+``FREE_DEPTH`` 8.
 
 Memories
 ========
@@ -250,16 +255,24 @@ A member's copy is written at ``wr_ptr`` as one codeword, and its handle is
 also written into the handle window, a flop array of 16 handles indexed by
 ``seq[3:0]``. The egress register takes the descriptor by bypass at edge 6
 when ``send_ptr`` equals the issued sequence number, the prefetch buffer is
-empty, no read is in flight, no retry is pending and the egress register is
-empty or departing. Otherwise the entry is read later through the read port.
+empty, no read is in flight, no restart is pending and the egress register
+is empty or departing. A newly issued entry that is next in line but cannot
+bypass enters the prefetch buffer straight from the issue register. Any
+other entry is read later through the read port.
+
+Besides ``send_ptr``, the port keeps a fetch pointer, the next entry to be
+taken into the prefetch buffer. It runs at most ``PREFETCH_DEPTH`` entries
+ahead of ``send_ptr``.
 
 The prefetch buffer holds ``PREFETCH_DEPTH`` decoded and corrected entries,
-from which the egress register loads. With the planned depth of 2 the egress
-departure is credited in the same cycle (``eg_ready`` enters the read
-decision), so a retry or backlog streams one descriptor a cycle across the
-read latency. Depth 1 cannot do this and is not used. Depth 3 also streams,
-with a registered room check. Of the depths that stream, the one whose slice
-cell count comes nearest 26,000 at the first synthesis is kept.
+from which the egress register loads. With depth 2 the egress departure is
+credited in the same cycle (``eg_ready`` enters the read decision), so a
+retry or backlog streams one descriptor a cycle across the read latency.
+Depth 1 cannot do this and is not used. Depth 3 also streams, with a
+registered room check. Of the depths that stream, the one whose slice cell
+count comes nearest 26,000 is kept. Synthesized from the same RTL, depth 2
+gave 25,918 cells and depth 3 gave 27,367, so ``PREFETCH_DEPTH`` is 2. The
+``retry`` testbench run measures 1.000 resent descriptors a cycle.
 
 Read port
 ---------
@@ -267,24 +280,38 @@ Read port
 Sending reads (backlog and retry) and retirement reads share the replay
 buffer's read port. Sending has priority while the prefetch buffer has room,
 counting reads in flight, and retirement takes the idle cycles. An entry is
-readable from the cycle after its write.
+readable from the cycle after its write. ``eg_ready`` arrives late in the
+cycle, so the retirement read does not wait for it. The read decision
+assumes that an egress stall of the previous cycle goes on, and when the
+stall ends in that cycle one sending read can be lost to retirement.
 
 Acknowledgement, retry and retirement
 -------------------------------------
 
 The acknowledge word is registered at the south pins. An ``ack_seq`` is acted
 on only when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
-It then moves ``ack_ptr`` to ``ack_seq``. With ``ack_retry`` set it also moves
-``send_ptr`` to ``ack_seq`` and discards the prefetch buffer and reads in
-flight. The word already in the egress register leaves first, and the entries
-from ``ack_seq`` on are then sent again. An acknowledgement outside the window
-is dropped and counted.
+It then moves ``ack_ptr`` to ``ack_seq``. An acknowledgement outside the
+window is dropped and counted.
+
+A restart moves ``send_ptr`` and the fetch pointer to ``ack_seq`` and
+discards the prefetch buffer and reads in flight. An acknowledgement in the
+window asks for one when it carries ``ack_retry``, or when ``ack_seq`` lies
+past the fetch pointer. The second case is the send restart found by the
+link model (see Model checking). It is not counted as a retry. The restart
+acts one edge after the acknowledgement register, with no read started in
+between, so the window arithmetic stays off the pointer update. From the
+cycle a retry sits in the acknowledgement register until the restart, the
+egress register loads nothing, so only the word already in it leaves before
+the entries from ``ack_seq``. A restart without ``ack_retry`` lets one more
+word load first.
 
 Entries from ``ret_ptr`` up to ``ack_ptr - 1`` retire one a cycle, in order,
 when the coalescer has room for the port. An entry among the newest 16
 written, ``(wr_ptr - seq) mod 256 <= 16``, takes its handle from the handle
-window. An older one is read from the replay buffer and decoded. A double
-error found on that read sends no decrement, and the entry still retires.
+window. An older one is read from the replay buffer and decoded, and its
+retirement holds the port's retirement stage for the cycle of the read. A
+double error found on that read sends no decrement, and the entry still
+retires.
 
 The handle window exists because the replay read port alone cannot carry the
 load. In the sustained run a port sends about 0.5 descriptors a cycle, each
@@ -296,17 +323,44 @@ that aged out, and the budget is at most 0.85 reads a cycle.
 Coalescer and decrement merge
 =============================
 
-The coalescer takes up to eight retired handles a cycle, one from each port.
-It merges equal handles within the cycle and into entries it already holds,
-and sends at most two decrements a cycle, each with a count from 1 to 8.
-Entries wait only while both decrement links are busy, so merging grows with
-load. A port retires in a cycle only when the pool can take its handle.
+The coalescer takes up to eight retired handles a cycle, one from each port,
+into per-port lane queues of ``RETIRE_QUEUE_DEPTH`` (3) entries. A port
+holds a credit for each free place in its lane and retires only with a
+credit in hand. The credit returns as a one-cycle pulse when the handle
+leaves the lane, or at once for a poisoned retirement, which sends nothing.
 
-The decrement merge registers the eight links into a buffer of four words
-each, merges equal handles across the buffers' heads, and puts each
-decrement into the queue of bank ``handle[1:0]``. A later
-decrement of a handle that is still waiting merges into the waiting entry.
-Merged counts reach at most 32.
+Behind the lanes lies a shared pool of ``COALESCE_DEPTH`` (16) entries. The
+heads of the lanes are compared with each other and with the pool. Equal
+heads form a group led by the lowest lane, a group that matches an open
+pool entry merges into it, and any other group takes a free entry. An entry
+is open for merges until it is first sent and while its count is below 8.
+The pool sends at most two entries a cycle, oldest first, on the two
+decrement links. The two are chosen a cycle ahead among the entries that
+stay, which keeps the age search off the merge path, so a new entry waits
+at least one cycle. Entries wait only while both links are busy, so merging
+grows with load.
+
+A count above 8 can build up only when a handle is reissued before it is
+freed. It goes out as 8 on link 0 and the rest on link 1, or as 8 alone with
+the rest kept when only one link may send. The ``dec_`` outputs and the
+captured ``dec_ready`` are registers, which gives the two-cycle advance
+notice of *Bise-MRE interface, Link rules*.
+
+At the top, each decrement link ends in a buffer of ``DEC_BUFFER_DEPTH`` (4)
+words, which also serves as the capture register of the crossing. Each
+bank's queue of ``MERGE_DEPTH`` (16) entries is split into two halves of 8
+by handle bit 2, so a link head belongs to exactly one half. Each half takes
+up to two link heads a cycle, in rotating link order, into an insert stage.
+There a word merges into a waiting entry of the same handle, or takes a free
+place, or waits in the stage until one frees. The head entry of a half takes
+no merges, because the bank may take it in that cycle. Every other entry
+holds a distinct handle.
+
+A half offers its head to the bank only when it is half full, or when
+``MERGE_AGE`` (16) cycles have passed since its last pop, so that later
+decrements of a handle can still merge into the waiting entry. When both
+halves are ready they take turns. Merged counts reach at most 32 in correct
+use.
 
 Count banks
 ===========
@@ -319,10 +373,12 @@ of the row, because the register file has no write mask in use.
 An update presented in cycle ``n-1`` reads its row at edge ``n``. In cycle
 ``n`` the row is selected, the slot is taken, the count is set or
 decremented and the row is rebuilt. The row is written at edge ``n+1``, and a
-64-bit bypass register takes the same row at the same edge. When the next
-update is to the same row, whatever its slot, it takes the bypass register in
-place of the SRAM data, because the SRAM's output for a row written at the
-same edge is undefined. Updates two or more cycles apart read the SRAM.
+48-bit row register takes the eight 6-bit counts of the same row at the same
+edge. The two upper bits of each 8-bit slot are always written 0, so they
+need no place in it. When the next update is to the same row, whatever its
+slot, it takes the row register in place of the SRAM data, because the
+SRAM's output for a row written at the same edge is undefined. Updates two
+or more cycles apart read the SRAM.
 
 The loop is the tightest path of the top. Of the 888.8 ps period, 30 ps go to
 uncertainty, 240 ps to the derated read and 50 ps to the write setup, which
@@ -330,15 +386,22 @@ leaves about 570 ps, before OCV and skew, for the bypass select, the slot
 select, the subtraction, the zero test and the row rebuild.
 
 A result of zero from a decrement, or a set of zero, pushes the handle into
-the bank's free FIFO. A set that finds a non-zero count overwrites it. A
+the bank's free queue. A set that finds a non-zero count overwrites it. A
 decrement larger than the count leaves zero and frees nothing. Both are
-counted. The free FIFO keeps room for all sets that can still reach the
-bank after ``in_ready`` falls, that is, for each write between the ingress
-pins and the bank's write stage. A decrement is taken from the queue only
-when the FIFO has room beyond that reserve.
+counted.
+
+The free queue holds ``FREE_DEPTH`` (8) handles, and the ``fr_`` output
+register a ninth. Frees that may still come are reserved: the handle being
+pushed, an update in the bank that may free, each write between the ingress
+register and the bank that may free (one that may be accepted in the current
+cycle included), and the handles already held. A decrement starts only if
+that total plus one is at most 9. The bank lets ``in_ready`` rise only if
+the total plus two is at most 9, one place for the next accepted write and
+one for a decrement started beside it.
 
 After each core reset the four banks write zero to all 128 rows, one row a
-cycle, and ``in_ready`` stays low for those 128 cycles.
+cycle, from one clear counter in ``mre_ingress``. ``in_ready`` stays low for
+those 128 cycles.
 
 Flow control and queue sizes
 ============================
@@ -346,14 +409,15 @@ Flow control and queue sizes
 Backpressure runs from the outputs back to the ingress, and each queue holds
 room for the words that can arrive after it stops its sender.
 
-* A stalled free link fills its free FIFO. The bank then stops taking
+* A stalled free link fills its free queue. The bank then stops taking
   decrements, its queue fills, the link buffers stop draining, and
   ``dec_ready`` falls.
-* With ``dec_ready`` low the coalescer pool fills and the ports stop retiring.
+* With ``dec_ready`` low the coalescer pool and lanes fill, the credits run
+  out and the ports stop retiring.
 * A stalled egress link or stopped retirement fills the replay buffer, and
   ``ds_ready`` falls.
 * ``in_ready`` falls when any slice's captured ``ds_ready`` is low, or when a
-  free FIFO cannot keep its reserve.
+  free queue cannot keep its reserve.
 
 ``ds_ready`` and ``dec_ready`` are advance notice (*Bise-MRE interface, Link
 rules*). Up to six descriptors can reach a slice after ``ds_ready`` reads low,
@@ -362,50 +426,88 @@ and up to two words can reach the top on each decrement link after
 there is no separate input FIFO. A port's reserve is ten entries: the six
 words that can arrive after ``ds_ready`` falls, two for the registers that
 carry the port's room to ``ds_ready``, and two for the edges from the pins to
-the replay write. At the top, each decrement link has its own buffer of four
-words. Its ``dec_ready`` is high only while the buffer can take the words
-that the last three ready cycles allowed (two after ``dec_ready`` falls and
-one on the wire), so the bank queues need no reserve of their own.
+the replay write. ``ds_ready`` therefore requires every port's occupancy to
+be at most 128 - 10 = 118. At the top, each decrement link has its own
+buffer of four words. Its ``dec_ready`` is high only while the buffer can
+take the words that the last three ready cycles allowed (two after
+``dec_ready`` falls and one on the wire), so the bank queues need no reserve
+of their own.
 
-The working sizes of the queues come from the reference model's sustained
-run (groups of 16 members on average, link
-partners acknowledging 2 to 8 cycles after arrival, one descriptor in ten
-retried). That run reports each port's egress and read-port load, the rate of
-retirement reads, and the depth reached by each queue. The planned values
-stand in the table below until the measured figures are entered.
+The figures below come from the performance model ``mre_perf`` (seed 1,
+2,000 cycles of warm-up and 20,000 measured, groups of 16 members on
+average, partners ready 90% of cycles and acknowledging 2 to 8 cycles after
+arrival). It models the pool and each bank queue as one queue without the
+lanes, halves or age hold, so its depths show the demand on the RTL's
+queues rather than their occupancy. The model's ``dec_ready`` reserves 32
+entries in each bank queue, where the RTL uses the link buffers, so it
+deadlocks at the RTL's depths of 16 and the runs use larger ones. The three
+runs are:
 
-.. list-table:: Queue sizes, planned until the sustained run is entered
+* C, no retries (``+retry_per_mille=0 +coalesce_depth=24 +merge_depth=40``),
+  1.000 writes a cycle.
+* D, one retry in fifty first transmissions (``+retry_per_mille=20
+  +coalesce_depth=96 +merge_depth=64``), 1.000 writes a cycle.
+* B, one retry in ten as in the sustained run (``+coalesce_depth=500
+  +merge_depth=500``), 0.715 writes a cycle.
+
+.. list-table:: Queue sizes and measured depths (maximum / 99.9th percentile)
    :header-rows: 1
-   :widths: 40 15 20 25
+   :widths: 30 10 18 14 14 14
 
    * - Queue
-     - Planned
+     - Size
      - Reserve
-     - Sustained run, measured
+     - Run C
+     - Run D
+     - Run B
+   * - lane queue (``RETIRE_QUEUE_DEPTH``), per port
+     - 3
+     - credits
+     - not modelled
+     - not modelled
+     - not modelled
    * - coalescer pool (``COALESCE_DEPTH``), per slice
      - 16
-     - one entry per retiring port
-     - not yet measured
+     - none, a lane head waits for a free entry
+     - 14 / 12
+     - 89 / 77
+     - 147 / 136
    * - bank queue (``MERGE_DEPTH``), per bank
      - 16
      - none
-     - not yet measured
+     - 7 / 5
+     - 34 / 30
+     - 61 / 56
    * - decrement link buffer (``DEC_BUFFER_DEPTH``), per link
      - 4
      - 3 (``dec_`` advance notice)
-     - not yet measured
-   * - free FIFO (``FREE_DEPTH``), per bank
-     - 8
-     - sets in the ingress pipeline
-     - not yet measured
-   * - replay buffer, per port
+     - not modelled
+     - not modelled
+     - not modelled
+   * - free queue (``FREE_DEPTH`` and output register), per bank
+     - 9
+     - frees in the pipeline
+     - free links always ready
+     - free links always ready
+     - free links always ready
+   * - replay buffer, entries outstanding, per port
      - 128
      - 10 (``ds_`` advance notice)
-     - not yet measured
-   * - replay read port load, per port
+     - 14
+     - 119
+     - 127
+   * - replay read port load, per port (maximum, mean)
      - at most 0.85 a cycle
      - none
-     - not yet measured
+     - 0.209, 0.164
+     - 0.457, 0.324
+     - 0.772, 0.618
+
+The link buffers and free queues are sized by their reserve rules rather
+than by measurement. The ``backpressure`` testbench run stalls a port and the
+free links and checks that no word is lost. The pool and bank-queue depths
+reached in run C fit in the RTL's 16, and those of run D do not. With one retry in ten no size
+sustains one write a cycle (see Sustained throughput).
 
 Register port
 =============
@@ -414,11 +516,35 @@ The register port runs on ``reg_clk`` with a four-phase request and
 acknowledge. On the ``reg_clk`` side, ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` are staged in registers that have no reset, and only the
 request state is reset, so that a register-port reset cannot change fields
-that the core may be capturing. The request level crosses into ``clk``
-through ``mre_sync``. The core then captures the staged fields, which are
-stable by then, performs the access, holds the read data in a register and
-raises an acknowledge level, which crosses back through ``mre_sync``. The
-``reg_clk`` side drives ``reg_ack`` and ``reg_rdata`` from registers.
+that the core may be capturing. Three levels cross between the domains,
+each through ``mre_sync``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Level
+     - Direction
+     - Meaning
+   * - request
+     - ``reg_clk`` to ``clk``
+     - a staged access waits
+   * - acknowledge
+     - ``clk`` to ``reg_clk``
+     - the access is done and the read data is held
+   * - busy
+     - ``clk`` to ``reg_clk``
+     - the core has taken an access and not yet returned to idle
+
+The core captures the staged fields once it sees the request, performs the
+access, holds the read data in a register and raises the acknowledge. The
+``reg_clk`` side drives ``reg_ack`` and ``reg_rdata`` from registers. It
+starts a new request only while both acknowledge and busy read low. After a
+reset of the ``reg_clk`` side alone the core may still be finishing the
+access it lost, and without the busy level a new request could be answered
+with that access's data. The clock gates of the register port have no reset
+term, since a reset on one side must not change a value that the other side
+may be sampling.
 
 All paths between the two domains are bounded by a maximum delay of one
 ``clk`` period (0.889 ns) with no hold check. A staged field therefore
@@ -468,8 +594,9 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells instantiated through
 the wide enabled registers: prefetch entries, egress data, handle windows,
 coalescer and bank-queue entries and register staging. A gate's enable
 includes reset (``enable | ~rst_n``), so gated registers can be cleared.
-Valid bits, pointers and state machines are never behind a gate, to avoid a
-valid bit that keeps its power-up value through a reset.
+The register port's gates are the exception (see Register port). Valid
+bits, pointers and state machines are never behind a gate, to avoid a valid
+bit that keeps its power-up value through a reset.
 
 Resets
 ------
@@ -490,7 +617,11 @@ All functional registers use synchronous reset, since no ASAP7 scan flop has
 an asynchronous reset. Wide data registers whose valid bit is reset have no
 reset of their own. The top drives each slice's ``rst_n`` from one register
 fed by its synchronized core reset, so inside a slice the reset is a plain
-timed input.
+timed input. Control state in the slice uses it directly. Registers behind
+clock gates, and the gates' enables, take a registered copy one cycle later.
+``ack_ready`` is the slice
+reset delayed by one cycle. The release sequence seen at the pins is given
+in *Bise-MRE interface, Resets*.
 
 Clock tree
 ----------
@@ -592,25 +723,33 @@ The slice outline follows from its area at 53% utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Item
-     - Area
-   * - standard cells, planned
+     - Planned
+     - Placed
+   * - standard cells and taps
      - 3,800 um2
+     - 4,607 um2
    * - 8 x ``fakeregfile_128x64`` (8.36 x 33.6 um each)
+     - 2,247 um2
      - 2,247 um2
    * - total
      - 6,047 um2
-   * - outline at 53%
+     - 6,854 um2
+   * - core at 53%
      - 11,410 um2
+     - 12,930 um2
 
-At an aspect ratio of 1.3 this gives 121.8 x 93.7 um. The width is set to an
-odd multiple of 0.024 um and the height to whole rows of 0.27 um, which gives
-the planned outline of 121.992 x 93.96 um (5,083 x 0.024 um by 348 rows).
-The outline is fixed from the first placed cell area by the same rule.
-Cells then fill about 41% of the area outside the macros, which leaves room
-for the 8 to 24% growth that scan, the clock tree and repair add.
+The placed column is the first placement of the full-size slice (26,418
+cells from synthesis, 29,073 after placement with scan flops and repair).
+At an aspect ratio of 1.3 its core gives about 129.6 x 99.7 um. The width
+is set to an odd multiple of 0.024 um and the height to whole rows of
+0.27 um, with a margin of one row of taps at the south and north edges,
+which gives the outline of 130.440 x 102.330 um (5,435 x 0.024 um by 379
+rows) and a utilization of 52.6% at placement. Cells then fill about 42% of
+the area outside the macros, which leaves room for the growth that the
+clock tree and repair add.
 
 The replay buffers' signal pins are all on one side edge (M4), and rotation
 is not legal. They stand in one row across the middle of the slice as four
@@ -626,8 +765,8 @@ and the north edge, about 30 um each.
 Port links are on the south edge in port order, port 0 at the west end, 79
 pins a port. Top links are on the north edge over the east half, with
 ``clk`` at the middle of the north edge. Edge pins are on M5 only. The south
-edge carries 632 pins on 2,541 M5 tracks and the north edge 188 pins on about
-1,270 tracks, about one pin in four and one in seven.
+edge carries 632 pins on 2,717 M5 tracks and the north edge 188 pins on about
+1,358 tracks, about one pin in four and one in seven.
 
 The slice routes signals on M2 to M6. M1 and M2 carry the rails and M5 the
 straps over the macros, whose supply pins are on M4. M6 straps are the
@@ -675,7 +814,7 @@ engine. Counted from the die's south edge, band ``k`` holds M6 tracks
 4.608k + 3.072 um to 4.608(k+1) um. Because the slices sit flush with the
 south edge, the bands fall at the same heights in each slice, in the
 channels and in the top. Nothing of the engine, signal or power, is drawn on
-M6 in a band. A slice of 93.96 um holds 20 bands, and its M6 supply straps
+M6 in a band. A slice of 102.33 um holds 22 bands, and its M6 supply straps
 lie in the middle of the free stretch between two bands.
 
 Power grid and IR drop
@@ -791,6 +930,78 @@ Targets
      - 0.6% slice, 2.4% top
      - sign-off ``ir``
 
+The ``latency`` run measures 6 cycles. The sustained-throughput target is
+not met: the ``workload`` run measures 0.478 writes a cycle (see Sustained
+throughput).
+
+Sustained throughput
+====================
+
+The ``workload`` testbench run offers one write every cycle to groups that
+take each port with probability one half, with partners always ready,
+acknowledging 2 to 8 cycles after arrival and asking for a retry of one
+first transmission in ten. Over 4,000 cycles after 400 of warm-up it
+accepted 0.4783 writes a cycle (the simulator built by Verilator, seed 1).
+The engine freed every handle once, and the ``retry`` run streams resent
+descriptors at 1.000 a cycle, so the loss is in throughput alone.
+
+The performance model reproduces the shortfall without the RTL's queue
+limits. With the specified retries and pool and bank queues of 500, run B
+above gives 0.715 writes a cycle at 90% partner readiness and 0.732 with
+``+ready_percent=100``. Without retries it gives 1.000, and with one retry
+in fifty (run D) 1.000.
+
+The cause is the go-back-N retry. A retry resends five to seven entries on
+its port, so that port's retirement lags the others by 10 to 40 cycles.
+Equal handles then retire from the ports of a slice at different times and
+merge poorly: 1.4 to 1.5 retirements per decrement word against the 2.0 that
+two links need at one write a cycle, and about 4.5 bank updates per write
+against the 3 that a bank can take beside its sets. The banks saturate and
+the decrement path backs up to the replay buffers and ``ds_ready``.
+
+One alternative was studied in the performance model and has not been
+reviewed. Each slice keeps a FIFO of the member masks of the descriptors it
+accepted, and its head retires once every member port has acknowledged it,
+with one decrement per write and slice. Optionally the top retires in issue
+order too, with one decrement of the full count per write.
+
+.. list-table:: Retirement in slice order, performance model, spec workload
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Configuration (``mre_perf`` plusargs)
+     - 100% ready
+     - 90% ready
+   * - retirement by port, pools of 500 (run B)
+     - 0.732
+     - 0.715
+   * - slice order: ``+slice_inorder=1 +merge_depth=500``
+     - 0.846
+     - 0.832
+   * - slice and top order: ``+slice_inorder=1 +top_inorder=1
+       +slice_fifo=256 +top_fifo=256 +slice_queue=128 +bank_queue=2``
+     - 0.856
+     - 0.858
+   * - slice and top order, handle kept in the slice FIFO:
+       ``+slice_inorder=1 +top_inorder=1 +fifo_handle_kept=1 +slice_fifo=512
+       +top_fifo=512 +slice_queue=256 +bank_queue=64``
+     - 0.922
+     - 0.871
+   * - the slice and top order row with ``+fifo_handle_kept=1`` and the
+       retry requested 2 cycles after arrival (``+retry_min=2
+       +retry_max=2``), outside the specified workload
+     - 1.000
+     - 0.9998
+
+Retirement in slice order ends the bank saturation (two bank updates per
+write) but needs a replay read or a stored handle per retirement. Under the
+specified retry timing the best figure is held by egress capacity after the
+go-back-N resends, about six a retry, and no configuration of the model
+reaches one write a cycle. The change alters the slice, the top and their
+links and is a proposal for review, not part of this design. Reaching the
+target needs that review and either a faster retry request from the link
+partner or fewer retries than the sustained run specifies.
+
 Verification
 ============
 
@@ -806,13 +1017,136 @@ Model checking
 ==============
 
 The go-back-N link and the count-bank pipeline are model-checked with
-``make model``, outside CI. The link model holds one port's replay pointers,
-acknowledge window, handle window and prefetch buffer against a go-back-N
-partner, and treats any message that a state does not expect as an error.
-The count-bank model holds the update pipeline cycle by cycle with two rows
-of two slots, the bypass register, the set priority and the bank queue. Both
-check ownership, data, order and deadlock at the smallest size at which
-requests collide.
+``make model``, outside CI, by two Murphi models in ``model/murphi``. Each
+verifier is compiled with ``-O2 -mcx16`` and run on four threads under a
+limit of five minutes, and the whole target takes about 170 s.
 
-The findings of the two models, the choices their writer had to make, and
-what each model leaves out are to be entered here from their runs.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 16 30
+
+   * - Run
+     - Expected
+     - States
+     - Time
+     - Result
+   * - ``link``
+     - pass
+     - 1,919,136
+     - 149 s
+     - no error, safety and liveness
+   * - ``count_bank``
+     - pass
+     - 130,496
+     - 14 s
+     - no error
+   * - ``count_bank_slots``
+     - fail
+     - 56
+     - 0 s
+     - update used undefined SRAM data
+   * - ``count_bank_slots_value``
+     - fail
+     - 192
+     - 0 s
+     - count differs from sets minus decrements
+
+The two expected failures are the count-bank model with the bypass matched
+on handle instead of row, once with undefined SRAM data flagged and once
+with it taken as a free value. The target requires both the failure and its
+message.
+
+Link model
+----------
+
+The link model holds one port cycle by cycle, with the partner acting
+between clock edges. It contains the issue register and replay write, a
+replay buffer of 4 entries in a sequence space of 8 values, a read port of
+one cycle shared by sending and retirement reads, a handle window of 2
+entries, the prefetch buffer of depth 2, the bypass, the egress register,
+the acknowledgement register, the five pointers, one retirement register
+toward the coalescer with a free room signal, a descriptor link and an
+acknowledgement link of one word each, foreign acknowledgements and the
+partner. Each copy carries its entry's sequence number modulo 16 in place of
+a handle, so a stale, aliased or misplaced copy differs from the right one.
+
+It checks that the partner takes only the expected number with the right
+data, that no genuine acknowledgement is dropped and no foreign one taken,
+that entries retire once, in order, only after the partner received them and
+with the handle written, that no replay write lands on an unretired entry,
+that no data read at the edge of its entry's write is used, that the prefetch
+buffer never overflows, and the pointer order ``ret <= ack <= high <= wr``
+with ``send_ptr`` and the partner's expected number between ``ack_ptr`` and
+``high_ptr``. Liveness, that retirement always goes on, is checked as a
+state from which retirement can always be reached, with every choice that is
+enabled infinitely often assumed to be taken.
+
+It leaves out SEC-DED, poison, error injection, the counters, the coalescer
+beyond its room signal, the ``ds_ready`` notice, reset, more than one port
+and the full sizes. With two words in flight on each link the safety search
+finished clean at 17.7 million states in 439 s, but the liveness proof did
+not end within ten minutes, so the model keeps one word a link.
+
+The writer had to decide:
+
+* A restart taken at an edge blocks the send read, the bypass and the load
+  of the egress register at that edge.
+* ``high_ptr`` advances when the send point passes it, not at egress
+  departure.
+* ``ret_ptr`` advances when a retirement starts, and the window is judged
+  with ``wr_ptr`` before the edge's issue write.
+* The window rule uses ``ack_ptr`` and ``high_ptr`` before the edge, with one
+  acknowledgement a cycle.
+* The replay depth must divide the sequence space, since a 3-entry model
+  overwrites an unretired entry at the wrap.
+* The partner follows the rules of *Bise-MRE interface, Egress and
+  acknowledgement*, among them a retry request for every damaged or missing
+  descriptor, because the port has no timer.
+* Foreign acknowledgements lie 1 or 3 outside the window. One inside the
+  window cannot be told from a genuine one, and only the reset rule covers
+  it.
+
+The first run found L1, a read of a retired entry. A partner asks twice for
+a retry of entry ``s``, takes the resent ``s`` with ``s + 1`` and ``s + 2``
+behind it, and acknowledges ``s + 3`` behind the second retry.
+The second retry moves ``send_ptr`` back to ``s``, and the acknowledgement
+then moves ``ack_ptr`` past it. The entries below ``s + 3`` retire while
+``send_ptr`` still points into them, and the port reads a retired entry. At
+full size it would then send another entry's data under the old number, or
+X. The fix is the send restart on an acknowledgement past the fetch point
+(see Acknowledgement, retry and retirement), and the model passes with it.
+The ``retry`` testbench run repeats the case at full size and checks that
+``eg_seq`` stays at ``s + 3`` or above after that acknowledgement, apart from
+the old words allowed, that ``s`` to ``s + 2`` retire once each, that
+``eg_desc`` is never X and that ``RETRY`` counts 2.
+
+Count-bank model
+----------------
+
+The count-bank model holds one bank cycle by cycle with 2 rows of 2 slots:
+the set input with priority and values 0 to 3, one decrement a cycle into a
+3-entry queue with merging, the read at edge ``n``, the write at ``n + 1``,
+the row register with its row match, undefined SRAM data for a row written
+at the read edge, and the free on zero. It checks at every update that both
+slots of the row equal the counts kept beside the model, that no undefined
+data is used, that no decrement goes below zero, that a handle is freed only
+while held, once, and with nothing owed, that no merge loses an update, and
+that the queue always drains.
+
+It leaves out the four banks and their interleaving, the free queue and its
+reservation, the clear after reset, merging across links, the error counters,
+the 6-bit width and two decrements into one queue in one cycle.
+
+The writer had to decide that a decrement merges only into an entry that
+stays in the queue at that edge, since merging into the leaving head would
+lose it, that the row register is valid only in the cycle after a write,
+that a set enters the read stage at once and the queue waits, that a free
+follows a zero result or a set of zero, and that the environment makes no
+count faults, so a set on a non-zero count and an underflow are asserted
+never to happen.
+
+Its two expected failures are finding R2 of *Bise-MRE design review*. The
+``limits`` testbench run sends updates to handles 0x040 and 0x044 (bank 0,
+row 2, slots 0 and 1) in consecutive cycles, and a set of 1 to 0x040, a set
+of 0 to 0x044 and then the decrement of 0x040. It checks both counts, that
+0x044 is freed at once and that 0x040 is freed once after its decrement.
