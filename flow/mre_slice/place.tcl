@@ -14,8 +14,12 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 save_stage 3_2_stitched
 
 # repair and legalize
+# Functional timing holds scan_en by case analysis, and the repair leaves such a net unbuffered. The case
+# is lifted while the design rules are repaired, so that the enable of every scan flip-flop gets a tree.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement

@@ -1,0 +1,106 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump sites, each rail on its own square lattice, the ground lattice offset by half a pitch both ways
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set half_pitch [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(($die_width - $bump_pad - $half_pitch) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_pad - $half_pitch) / $bump_pitch)) + 1}]
+set bump_x [expr {($die_width - ($columns - 1) * $bump_pitch - $half_pitch) / 2}]
+set bump_y [expr {($die_height - ($rows - 1) * $bump_pitch - $half_pitch) / 2}]
+
+# rails, M5 and M6 straps over the strip, M7 over everything
+# The M6 pair sits in the middle of the free stretch between two bands, at the heights of the slices' own
+# pairs. The offset is that of the first strap's centre line from the core's bottom edge.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
+set free_height [expr {$band_pitch - $band_height}]
+set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set free_start [expr {$band_offset + $band_height - $band_pitch}]
+set m6_strap_y [expr {$free_start + ($free_height - $pair_height + $m6_strap_width) / 2}]
+set m6_strap_offset [expr {fmod($m6_strap_y - $core_bottom + 10 * $band_pitch, $band_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $band_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset $m7_strap_offset
+
+# M8 and M9 mesh, a power strap through the centre of every power bump and a ground strap through every ground bump
+set m8_offset [expr {fmod($bump_y - $core_bottom + 10 * $mesh_strap_pitch, $mesh_strap_pitch)}]
+set m9_offset [expr {fmod($bump_x - $core_left + 10 * $mesh_strap_pitch, $mesh_strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing -pitch $mesh_strap_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing -pitch $mesh_strap_pitch -offset $m9_offset
+
+# Vias from M6 up to M7 and from M8 up to M9 are given wider cut pitches, because the default arrays break
+# the via spacing rules of the kit's deck.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# slices, joined from M7 to their M6 strap pins
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# group table and count banks, whose supply pins are M4 bars across the macro
+define_pdn_grid -name memories -macro -cells [list $group_macro $bank_macro] -voltage_domains CORE \
+    -halo [list $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# supply pins: each bump is a 16 um pad on M9, fed at every strap of its rail that crosses the pad
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net {VDD VSS} type {POWER GROUND} shift {0 1} {
+    set supply [$block findNet $net]
+    set straps {}
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set straps [lsort -integer -unique $straps]
+    set port [odb::dbBTerm_create $supply $net]
+    $port setSigType $type
+    $port setIoType INOUT
+    set half_pad [expr {round($bump_pad / 2 * $dbu)}]
+    set half_strap [expr {round($mesh_strap_width / 2 * $dbu)}]
+    set pins 0
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {round(($bump_x + $column * $bump_pitch + $shift * $half_pitch) * $dbu)}]
+            set y [expr {round(($bump_y + $row * $bump_pitch + $shift * $half_pitch) * $dbu)}]
+            set fed 0
+            foreach strap $straps {
+                if {abs($strap - $x) + $half_strap > $half_pad} continue
+                set pin [odb::dbBPin_create $port]
+                odb::dbBox_create $pin $m9 [expr {$strap - $half_strap}] [expr {$y - $half_pad}] \
+                    [expr {$strap + $half_strap}] [expr {$y + $half_pad}]
+                $pin setPlacementStatus FIRM
+                incr fed
+            }
+            if {$fed == 0} { error "$net bump at $x $y lies over no M9 strap of its rail" }
+            incr pins $fed
+        }
+    }
+    puts "grid: $net fed at $pins straps under [expr {$rows * $columns}] bumps"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_3_pdn
+report_stage 2_3_pdn

@@ -1,0 +1,19 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# cells, macros and pins; the grid and the switch bus bands would hide them
+save_image -resolution 0.1 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Blockages/Routing false} \
+    $::env(IMAGE)

@@ -1,0 +1,37 @@
+source flow/common/scan.tcl
+source flow/mre_top/chains.tcl
+read_liberty $::env(SLICE_LIB)
+read_db $::env(FROM)
+read_constraints $::env(SDC)
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+save_stage 3_1_global
+
+# the top's own scan chains by location, on scan bits 16 to 19
+lassign [stitch_top_chains 16 4 BUFx2_ASAP7_75t_R] register_flops lengths
+puts "scan: chains of $lengths flip-flops, $register_flops of them register-port flip-flops in the first"
+global_connect
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+save_stage 3_2_stitched
+
+# repair and legalize
+# Functional timing holds scan_en by case analysis, and the repair leaves such a net unbuffered. The case
+# is lifted while the design rules are repaired, so that the enable of every scan flip-flop gets a tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+check_layout
+check_constraints
+estimate_parasitics -placement
+save_stage 3_3_place
+report_stage 3_3_place
+write_verilog $out/mre_top.v
+write_def $out/mre_top.def
+
+# routing estimate, on the saved placement
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
