@@ -775,17 +775,20 @@ slice's supply pins.
 Engine
 ------
 
-The engine is about 520 x 195 um. The four slices sit in one row flush with
-the die's south edge, and ``u_slice2`` and ``u_slice3`` are mirrored about
-the y axis (MY), so the top links of all four slices face the centre. Each
-engine port pin lies on the track of its slice pin.
+The engine is 553.80 x 203.58 um, wider than the 520 x 195 um of the plan
+because the slice outline grew with its placed cell area. The four slices
+sit in one row flush with the die's south edge, and ``u_slice2`` and
+``u_slice3`` are mirrored about the y axis (MY), so the top links of all four
+slices face the centre. Each engine port pin lies on the track of its slice
+pin.
 
 The channels between slices are planned at 5 um and are at most 10 um. The
 slice pitch must be a multiple of 0.048 um, which sets the channel to
-5.016 um and the pitch to 127.008 um (2,646 x 0.048 um). The first slice is
+5.016 um and the pitch to 135.456 um (2,822 x 0.048 um). The first slice is
 placed at x = 8.496 um (177 x 0.048 um), which puts the four slices at 8.496,
-135.504, 262.512 and 389.520 um and leaves about 8.5 um between the outer
-slices and the die's side edges.
+143.952, 279.408 and 414.864 um and leaves about 8.5 um between the outer
+slices and the die's side edges. The floorplan script derives all of these
+from the slice abstract.
 
 The M5 tracks of both levels lie at 0.012 um plus a multiple of 0.048 um
 from the origin. An R0 slice placed at a multiple of 0.048 um keeps its pins
@@ -885,7 +888,7 @@ in this way overestimates.
      - 1.1 points
 
 The bump pitch is 36 um for each rail (450 M9 tracks), with the VSS bumps
-offset from the VDD bumps by half a pitch in both directions. That gives 14
+offset from the VDD bumps by half a pitch in both directions. That gives 15
 x 5 bump sites a rail over the engine. Each bump is a 16 um pad on M9, fed
 at each strap of its rail that crosses the pad. The margin of 0.8 points
 covers the cell allowance and the typical-only SRAM views. One source point

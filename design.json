@@ -1,0 +1,98 @@
+{
+  "top": "mre_top",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_coalescer.sv",
+    "rtl/mre_count_bank.sv",
+    "rtl/mre_dec_merge.sv",
+    "rtl/mre_group_table.sv",
+    "rtl/mre_ingress.sv",
+    "rtl/mre_issue.sv",
+    "rtl/mre_port.sv",
+    "rtl/mre_reg_port.sv",
+    "rtl/mre_reset_sync.sv",
+    "rtl/mre_secded_dec.sv",
+    "rtl/mre_secded_enc.sv",
+    "rtl/mre_slice.sv",
+    "rtl/mre_slice_in.sv",
+    "rtl/mre_slice_regs.sv",
+    "rtl/mre_sram_1r1w_128x64.sv",
+    "rtl/mre_sram_1rw_256x128.sv",
+    "rtl/mre_sync.sv",
+    "rtl/mre_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "model/mre_ref_pkg.sv",
+      "tb/mre_tb_pkg.sv",
+      "tb/mre_tb_partners.sv",
+      "tb/mre_tb_buffer_manager.sv",
+      "tb/mre_tb_reg_master.sv",
+      "tb/mre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=retry",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=limits"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mre_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "mre_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mre_top/setup.tcl",
+    "sdc": [
+      "constraints/mre_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_writes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,24 @@
+# the project's own checks and the sign-off groups that CI runs on every landing
+
+SIGNOFF_CORES ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci-signoff-top ci-signoff-slice check-floorplan-slice check-floorplan-top early-top
+
+ci-signoff-top:
+	signoff run signoff/mre_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-top
+
+ci-signoff-slice:
+	signoff run signoff/mre_slice.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-slice
+
+# floorplan and scan targets, and the check's own faults
+check-floorplan-slice: $(SLICE)/place/mre_slice.def
+	python3 scripts/check_floorplan.py --level mre_slice --def $< --flow flow/mre_slice
+	python3 tests/check_floorplan_faults.py $< $(BUILD)/faults/floorplan
+
+check-floorplan-top: $(TOP)/place/mre_top.def $(TOP_SLICE_LEF)
+	python3 scripts/check_floorplan.py --level mre_top --def $< --flow flow/mre_top --lef $(TOP_SLICE_LEF)
+	python3 tests/check_floorplan_faults.py --top $< $(TOP_SLICE_LEF) $(BUILD)/faults/floorplan
+
+early-top: $(TOP)/place/mre_top.def
+	signoff run signoff/mre_top.toml --early $< --out $(BUILD)/signoff/early-top
