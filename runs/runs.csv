@@ -1,0 +1,26 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+slice_place_01,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.011,,,4014.7,25374,plan outline 121.992 x 93.960 um; utilization 56.6%; worst slack +0.014 ns
+slice_place_02,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.012,,,4020.4,25361,outline 124.920 x 98.010 um fixed from slice_place_01 at 53.0%; worst slack +0.016 ns
+slice_place_03,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.011,,,4098.5,25798,newer RTL; density 0.62; utilization 53.7%; worst slack +0.008 ns; routing estimate top 1% at 1.037
+slice_place_04,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.012,,,4102.8,25950,trial density 0.55; worst slack +0.010 ns; routing estimate top 1% at 1.016
+slice_place_05,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.011,,,4086.6,25683,trial density 0.70; worst slack +0.008 ns; routing estimate top 1% at 1.113
+slice_place_06,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.011,,,4235.5,27089,density 0.55 with flow checks; newer RTL; utilization 54.8%; worst slack +0.007 ns; SLVT 13.9%
+slice_place_06_aim,2026-12-21,0e24f26-dirty,mre_slice,place,-0.012,-0.298,-0.012,,,4348.7,28318,trial: slice_place_06 read and repaired under the router's sign-off aim; all failing ends from rst_n; SLVT 26.8%
+slice_place_07,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.012,,,4250.2,26743,newer RTL (coalescer); row slivers between pairs dropped; utilization 54.9%; worst slack +0.030 ns; SLVT 16.5%
+slice_place_07_aim,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.013,,,4337.0,28076,trial: slice_place_07 under the sign-off aim; worst slack +0.013 ns (coalescer); rst_n +0.021 ns; SLVT 21.7%
+slice_reset_reg,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.008,,,4301.9,27534,trial: RTL of slice_place_07 with rst_n registered per unit; worst slack +0.037 ns
+slice_reset_reg_aim,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.013,,,4354.9,28232,trial: the same under the sign-off aim; worst slack +0.012 ns; no reset path among the worst; SLVT 18.7%
+slice_depth3,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.012,,,4507.0,28007,trial: PREFETCH_DEPTH 3; 25374 cells synthesized; utilization 57.1%; worst slack +0.005 ns
+slice_depth3_aim,2026-12-21,0e24f26-dirty,mre_slice,place,-0.015,-1.783,-0.012,,,4599.0,29283,trial: PREFETCH_DEPTH 3 under the sign-off aim; failing ends from rst_n
+slice_place_08,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.012,,,4588.4,29114,newer RTL (26364 cells synthesized); utilization 57.8% in the fixed outline; worst slack +0.021 ns (coalescer); equivalence proved; early sign-off PARTIAL with lock placement exceptions constrained sdc passed
+slice_place_09,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.009,,,4534.6,28917,RTL of 09:29 (26418 cells synthesized); utilization 57.3% in the fixed outline; worst slack +0.014 ns (coalescer); routing estimate top 1% at 1.117; equivalence proved
+slice_place_09_aim,2026-12-21,0e24f26-dirty,mre_slice,place,0.000,0.000,-0.012,,,4653.5,30203,trial: make place-slice PNR_AIM=1 on the same RTL; worst slack +0.003 ns; SLVT 21.5%
+top_place_01,2026-12-21,47c1133-dirty,mre_top,place,0.000,0.000,-0.009,18,,2874.9,18910,RTL of 10:00 (16278 cells synthesized); slice abstract and timing view from the slice placement (130.44 x 102.33 um); die 553.80 x 203.58 um; utilization 52.7%; worst slack +0.014 ns; keep-out 1.08 um above the slices; overflow in gcell edges short at the end of global routing
+top_place_02,2026-12-21,47c1133-dirty,mre_top,place,0.000,0.000,-0.009,1,,2906.4,19026,same netlist; keep-out 3.24 um above the slices; utilization 52.7%; worst slack +0.035 ns (eg_ready through the slice view); top's own worst +0.039 ns (u_dec_merge); trial detailed route without clock tree 0 violations; early sign-off PARTIAL with 5 of 5 passed
+top_place_03,2026-12-21,47c1133-dirty,mre_top,place,0.000,0.000,-0.009,2,,2858.3,18905,same netlist and settings; memories moved by up to 36 nm; utilization 52.6%; worst slack +0.019 ns (u_dec_merge queue head to link register); trial detailed route without clock tree 0 violations; early sign-off PARTIAL with 5 of 5 passed
+top_place_04,2026-12-21,47c1133-dirty,mre_top,place,0.000,0.000,-0.012,1,,2849.4,18802,top_place_03 with the slice abstract and timing view rewritten from the slice placement of 10:07 (same outline); utilization 52.6%; worst slack +0.012 ns (u_dec_merge link read_ptr to link register); trial detailed route without clock tree 0 violations; early sign-off PARTIAL with 5 of 5 passed
+slice_route_01_cts,2026-12-21,aa9b6a1-dirty,mre_slice,cts,0.000,0.000,0.010,,,4859.2,31262,trial: tree of BUFx12_ASAP7_75t_L on the placement of 10:16; repair margins 10 ps setup and 10 ps hold; latency 223 to 244 ps at SS; worst slack +0.004 ns
+slice_route_01_aim,2026-12-21,aa9b6a1-dirty,mre_slice,cts,-0.061,-0.356,0.000,,,5335.0,36794,trial: the same tree repaired under the router's sign-off aim; over 5800 hold buffers; eg_ready to the replay buffers' ren_in fails setup; not used
+slice_route_01,2026-12-21,aa9b6a1-dirty,mre_slice,route,,,0.015,0,694,,,repair margins 20 ps setup and 15 ps hold; 72 gcell edges over the adjusted capacity and none short; 694 router violations at the replay buffers' pin columns (M4 and V4) and 634 after a second route
+slice_route_02,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5001.5,32933,M5 kept clear 0.1 um along the replay buffers' pin columns; worst slack +0.036 ns; sign-off setup +0.031 ns and hold +0.016 ns; sign-off FAIL on clock slew 76.9 ps at TT and 91 unbuffered inputs and IR 0.94% and unread rg_wdata[31:11] and mutants
+slice_route_03,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5023.7,33388,input buffers and a clock buffer for each replay buffer; worst slack +0.043 ns; insertion at most 236 ps at SS; port register skew 10 ps; sign-off setup +0.040 ns and hold +0.016 ns; sign-off FAIL on IR 0.94% and the missing record row; mutants open
