@@ -64,4 +64,5 @@ runs/mre_slice_place.png: $(SLICE)/place/mre_slice.def flow/common/picture.tcl
 	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(SLICE)/place/picture.log 2>&1
 
 -include flow/mre_top/top.mk
+-include flow/mre_slice/backend.mk
 include scripts/checks.mk

@@ -24,3 +24,5 @@ slice_route_01_aim,2026-12-21,aa9b6a1-dirty,mre_slice,cts,-0.061,-0.356,0.000,,,
 slice_route_01,2026-12-21,aa9b6a1-dirty,mre_slice,route,,,0.015,0,694,,,repair margins 20 ps setup and 15 ps hold; 72 gcell edges over the adjusted capacity and none short; 694 router violations at the replay buffers' pin columns (M4 and V4) and 634 after a second route
 slice_route_02,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5001.5,32933,M5 kept clear 0.1 um along the replay buffers' pin columns; worst slack +0.036 ns; sign-off setup +0.031 ns and hold +0.016 ns; sign-off FAIL on clock slew 76.9 ps at TT and 91 unbuffered inputs and IR 0.94% and unread rg_wdata[31:11] and mutants
 slice_route_03,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5023.7,33388,input buffers and a clock buffer for each replay buffer; worst slack +0.043 ns; insertion at most 236 ps at SS; port register skew 10 ps; sign-off setup +0.040 ns and hold +0.016 ns; sign-off FAIL on IR 0.94% and the missing record row; mutants open
+slice_route_04,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5012.4,33192,trial: replay buffers' macro grid with its own M5 straps at 2.0 um and halo 0 in a copy of the grid script; rebuilt from the floorplan; IR 0.39% on both rails; sign-off setup +0.033 ns and hold +0.016 ns; grid drc lvs routing clocks electrical pass
+slice_route_04_halo,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,4997.3,33014,trial: the same macro grid with the placement halo of 0.54 by 1.08 um; core straps cut beside the buffers and rails there without vias (PDN-0257); IR 1.17% on VDD at replay buffer 0's clock buffer

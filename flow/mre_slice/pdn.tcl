@@ -23,8 +23,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # replay buffers, whose supply pins are M4 bars across the macro
-define_pdn_grid -name replay -macro -cells $replay_macro -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y]
+# Each buffer draws its 4 mW through its M4 bars, and the core grid's M5 straps at 5.4 um cross a buffer only
+# once or twice, so a buffer gets its own M5 straps at 2 um. The grid keeps no halo, since with the placement
+# halo it cut the core straps beside each buffer.
+define_pdn_grid -name replay -macro -cells $replay_macro -voltage_domains CORE -halo {0 0}
+add_pdn_stripe -grid replay -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch 2.0 -offset 1.2
 add_pdn_connect -grid replay -layers {M4 M5}
+add_pdn_connect -grid replay -layers {M5 M6}
 
 pdngen
 save_stage 2_3_pdn
