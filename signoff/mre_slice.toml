@@ -3,7 +3,8 @@ design = "designs/mre_slice.json"
 
 [files]
 synth = "build/mre_slice/synth/mre_slice.v"
-def = "build/mre_slice/place/mre_slice.def"
+def = "build/mre_slice/final/6_final.def"
+gds = "build/mre_slice/final/mre_slice.gds"
 
 [[mode]]
 name = "func"
@@ -49,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["rg_wdata[11]", "rg_wdata[12]", "rg_wdata[13]", "rg_wdata[14]", "rg_wdata[15]", "rg_wdata[16]", "rg_wdata[17]", "rg_wdata[18]", "rg_wdata[19]", "rg_wdata[20]", "rg_wdata[21]", "rg_wdata[22]", "rg_wdata[23]", "rg_wdata[24]", "rg_wdata[25]", "rg_wdata[26]", "rg_wdata[27]", "rg_wdata[28]", "rg_wdata[29]", "rg_wdata[30]", "rg_wdata[31]"]
+reason = "the slice registers take write data only for ERR_INJECT, bits 10 to 0, and their counters clear on any write"

@@ -16,7 +16,7 @@ $(SLICE)/views/%: export FROM = $(SLICE)/final/6_final.odb
 $(SLICE)/views/%: export SDC = $(SLICE)/views/mre_slice_view.sdc
 $(SLICE)/views/%: export SPEF = $(SLICE)/final/mre_slice.spef
 
-$(SLICE)/cts/4_1_cts.odb: $(SLICE)/place/3_3_place.odb $(SLICE_SDC) flow/mre_slice/clock.tcl flow/common/clocks.tcl
+$(SLICE)/cts/4_1_cts.odb: $(SLICE)/place/mre_slice.def $(SLICE_SDC) flow/mre_slice/clock.tcl flow/common/clocks.tcl
 	$(call layout_corners,mre_slice,clock,$(SLICE)/cts,slow fast)
 
 $(SLICE)/route/5_2_route.odb: $(SLICE)/cts/4_1_cts.odb flow/mre_slice/route.tcl
