@@ -3,7 +3,7 @@
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci-signoff-top ci-signoff-slice check-floorplan-slice check-floorplan-top early-top
+.PHONY: ci-signoff-top ci-signoff-slice check-floorplan-slice check-floorplan-top early-top check-slvt check-insertion-slice
 
 ci-signoff-top:
 	signoff run signoff/mre_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-top
@@ -22,3 +22,13 @@ check-floorplan-top: $(TOP)/place/mre_top.def $(TOP_SLICE_LEF)
 
 early-top: $(TOP)/place/mre_top.def
 	signoff run signoff/mre_top.toml --early $< --out $(BUILD)/signoff/early-top
+
+# SLVT share of each placed level; a limit of 1% must fail, to show the check can
+check-slvt: $(SLICE)/place/mre_slice.def $(TOP)/place/mre_top.def
+	python3 scripts/check_slvt.py --def $(SLICE)/place/mre_slice.def
+	python3 scripts/check_slvt.py --def $(TOP)/place/mre_top.def
+	python3 scripts/check_slvt.py --def $(SLICE)/place/mre_slice.def --limit 1; test $$? -eq 1
+
+# clock insertion of the routed slice, slice pin to any flop at the slow corner
+check-insertion-slice: $(SLICE)/final/6_final.def
+	python3 scripts/check_insertion.py --figures $(SLICE)/final/6_final.clock --limit-ps 350
