@@ -699,7 +699,10 @@ Each reset must be asserted for at least four cycles of its own clock with
 that clock running. No port accepts a transfer while the logic behind it is
 in reset. While ``rst_n`` is asserted the engine holds ``in_ready``,
 ``fr_valid``, ``eg_valid`` and ``ack_ready`` low, and while ``reg_rst_n`` is
-asserted it holds ``reg_ack`` low.
+asserted it holds ``reg_ack`` low. The egress data of every port (``eg_desc``,
+``eg_seq`` and ``eg_poison``) reads 0 from the edge given below until the edge
+at which ``eg_valid`` of that port rises with its first descriptor after the
+reset.
 
 .. list-table:: Outputs low after the reset pin falls
    :header-rows: 1
@@ -711,6 +714,8 @@ asserted it holds ``reg_ack`` low.
      - third ``clk`` edge
    * - ``eg_valid``, ``ack_ready``
      - fourth ``clk`` edge
+   * - ``eg_desc``, ``eg_seq``, ``eg_poison``
+     - fifth ``clk`` edge
    * - ``reg_ack``
      - third ``reg_clk`` edge
 

@@ -309,6 +309,7 @@ module mre_tb;
   int unsigned reg_reset_edges = 0;
   int unsigned clear_edges = 0;
   bit clear_timing = 0;
+  bit [PORTS-1:0] egress_cleared = '0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -328,9 +329,15 @@ module mre_tb;
         if (ack_ready !== '0)
           fail($sformatf("ack_ready %h from the fourth edge of a core reset", ack_ready));
       end
+      if (core_reset_edges > (powered_up ? 5 : 8)) begin
+        egress_cleared = '1;
+        check_egress_zero("from the fifth edge of a core reset");
+      end
       clear_edges = 0;
       clear_timing = core_reset_edges > 4;
     end else begin
+      check_egress_zero("after a core reset, before the first descriptor");
+      egress_cleared &= ~eg_valid;
       powered_up = 1;
       core_reset_edges = 0;
       if (core_run_edges < 1000000)
@@ -355,6 +362,16 @@ module mre_tb;
       end
     end
   end
+
+  // egress data zero after a reset
+  function automatic void check_egress_zero(string when);
+    for (int p = 0; p < PORTS; p++) begin
+      if (egress_cleared[p] && eg_valid[p] !== 1'b1
+          && {eg_desc[57*p +: 57], eg_seq[8*p +: 8], eg_poison[p]} !== '0)
+        fail($sformatf("port %0d: eg_desc %h eg_seq %h eg_poison %b %s, all 0 expected", p, eg_desc[57*p +: 57],
+                       eg_seq[8*p +: 8], eg_poison[p], when));
+    end
+  endfunction
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
