@@ -1,7 +1,7 @@
 # the project's own checks and the sign-off groups that CI runs on every landing
 
 SIGNOFF_CORES ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-signoff-top ci-signoff-slice check-floorplan-slice check-floorplan-top early-top check-slvt check-insertion-slice
 

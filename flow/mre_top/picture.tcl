@@ -12,7 +12,9 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # cells, macros and pins; the grid and the switch bus bands would hide them
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Blockages/Routing false} \

@@ -36,8 +36,13 @@ $(TOP)/place/mre_top.def: $(TOP)/floorplan/2_3_pdn.odb flow/mre_top/place.tcl fl
 	$(call layout,mre_top,place,$(TOP)/place)
 
 # picture of the placed top, with the slice abstract
-pictures: runs/mre_top_place.png
+pictures: runs/mre_top_place.png runs/mre_top_small.png
 
 runs/mre_top_place.png: $(TOP)/place/mre_top.def $(TOP_SLICE_LEF) flow/mre_top/picture.tcl
 	MACROS="$(TOP_MACROS)" LEFS=$(abspath $(TOP_SLICE_LEF)) DEF=$(abspath $<) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/mre_top/picture.tcl > $(TOP)/place/picture.log 2>&1
+
+# a small one for the README
+runs/mre_top_small.png: $(TOP)/place/mre_top.def $(TOP_SLICE_LEF) flow/mre_top/picture.tcl
+	MACROS="$(TOP_MACROS)" LEFS=$(abspath $(TOP_SLICE_LEF)) DEF=$(abspath $<) IMAGE=$(abspath $@) RESOLUTION=0.6 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/mre_top/picture.tcl > $(TOP)/place/picture_small.log 2>&1
