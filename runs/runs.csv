@@ -26,3 +26,4 @@ slice_route_02,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,50
 slice_route_03,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5023.7,33388,input buffers and a clock buffer for each replay buffer; worst slack +0.043 ns; insertion at most 236 ps at SS; port register skew 10 ps; sign-off setup +0.040 ns and hold +0.016 ns; sign-off FAIL on IR 0.94% and the missing record row; mutants open
 slice_route_04,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5012.4,33192,trial: replay buffers' macro grid with its own M5 straps at 2.0 um and halo 0 in a copy of the grid script; rebuilt from the floorplan; IR 0.39% on both rails; sign-off setup +0.033 ns and hold +0.016 ns; grid drc lvs routing clocks electrical pass
 slice_route_04_halo,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,4997.3,33014,trial: the same macro grid with the placement halo of 0.54 by 1.08 um; core straps cut beside the buffers and rails there without vias (PDN-0257); IR 1.17% on VDD at replay buffer 0's clock buffer
+slice_signoff_01,2026-12-21,4c2aa46,mre_slice,signoff,0.033,0.000,0.016,0,0,5012.4,33192,full sign-off SIGNOFF PASS with the replay buffers' own M5 straps; static drop 0.39%; utilization 56.2%; power 89.4 mW
