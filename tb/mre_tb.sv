@@ -1017,6 +1017,33 @@ module mre_tb;
     drain();
   endtask
 
+  // double errors on every port, read back by a resend
+  // p + 1 and (p + 1) | 4 are data bits for 9 and 39, so a wrong mask bit shows in the descriptor as read or in ECC
+  task automatic ecc_resend_all(int position);
+    bit [7:0] seq;
+
+    for (int p = 0; p < PORTS; p++) begin
+      u_partners.hold[p] = 1;
+      write_reg(12'h820 + 12'(64 * (p / 8)), {21'b0, 6'(position), 1'b1, 3'(p % 8), 1'b1});
+      seq = model.next_seq(p);
+      void'(send(single_group[p]));
+      poison_allowed[p][seq] = 1;
+      poison_desc[p][seq] = flip(flip(last_sent, position), position + 1);
+      wait_sent();
+      wait_received(p, model.next_seq(p));
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      u_partners.rewind_request[p] = 1;
+    cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_received(p, model.next_seq(p));
+      u_partners.hold[p] = 0;
+      uncorrectable[p]++;
+    end
+    drain();
+  endtask
+
   int other_group[8];
 
   task automatic test_ecc();
@@ -1036,6 +1063,8 @@ module mre_tb;
       ecc_round(round % 8, kinds, round < 4);
     end
     ecc_count_up(260);
+    ecc_resend_all(9);
+    ecc_resend_all(39);
 
     drain();
     cycles(100);
