@@ -62,17 +62,21 @@ set_output_delay {*}$register_outside -max $register_budget $outputs
 set_output_delay {*}$register_outside -min 0 $outputs
 
 # test pins, held constant or unused in functional operation
+# The scan data pins carry nothing while scan_en is low, and their wires run about 100 um from the north edge
+# to the slices, so they are bounded by the cycle alone. Their budget is the shift mode's.
 set inputs [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$outside -max $link_budget $inputs
+set_input_delay {*}$outside -max 0 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $link_budget [get_ports scan_out]
+set_output_delay {*}$outside -max 0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # resets
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$register_outside -max 0 [get_ports reg_rst_n]
-set_input_delay {*}$register_outside -min 0 [get_ports reg_rst_n]
+# The resets are asynchronous, so they count from the ideal clock edge, and the bounds below hold their wires
+# alone. Against the mean arrival of the tree, the bound would take in the tree's latency as well.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock reg_clk -max 0 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 # rst_n is asynchronous at the pin and only clears the core reset synchronizer, so its wire is bounded instead of timed to clk
 set_max_delay -ignore_clock_latency [expr {$period / 2}] -from [get_ports rst_n]
 # the synchronizer takes the release whenever it comes, so rst_n has no hold requirement

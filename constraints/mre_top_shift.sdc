@@ -31,12 +31,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 set budget [expr {0.4 * $period}]
-set register_ports [get_ports {reg_req reg_write reg_addr reg_wdata reg_rst_n}]
+set register_ports [get_ports {reg_req reg_write reg_addr reg_wdata}]
 set_input_delay {*}$register_outside -max $budget $register_ports
 set_input_delay {*}$register_outside -min 0 $register_ports
 set_output_delay {*}$register_outside -max $budget [get_ports {reg_ack reg_rdata}]
 set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata}]
-set core_ports [get_ports {in_valid in_desc fr_ready eg_ready ack_valid ack_seq ack_retry scan_en test_mode scan_in rst_n}]
+set core_ports [get_ports {in_valid in_desc fr_ready eg_ready ack_valid ack_seq ack_retry scan_en test_mode scan_in}]
 set_input_delay {*}$outside -max $budget $core_ports
 set_input_delay {*}$outside -min 0 $core_ports
 set core_ports [get_ports {in_ready fr_valid fr_handle eg_valid eg_desc eg_seq eg_poison ack_ready scan_out}]
@@ -44,6 +44,12 @@ set_output_delay {*}$outside -max $budget $core_ports
 set_output_delay {*}$outside -min 0 $core_ports
 
 # resets
+# The resets are asynchronous, so they count from the ideal clock edge, and the bounds below hold the pin budget
+# and their wires alone. Against the mean arrival of the tree, the bound would take in the tree's latency as well.
+set_input_delay -clock clk -max $budget [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock reg_clk -max $budget [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 # rst_n is asynchronous at the pin and only clears the core reset synchronizer, so its wire is bounded, as in functional mode, behind the pin budget
 set_max_delay -ignore_clock_latency [expr {$budget + 444.4}] -from [get_ports rst_n]
 # the synchronizer takes the release whenever it comes, so rst_n has no hold requirement
