@@ -20,8 +20,9 @@ check-floorplan-top: $(TOP)/place/mre_top.def $(TOP_SLICE_LEF)
 	python3 scripts/check_floorplan.py --level mre_top --def $< --flow flow/mre_top --lef $(TOP_SLICE_LEF)
 	python3 tests/check_floorplan_faults.py --top $< $(TOP_SLICE_LEF) $(BUILD)/faults/floorplan
 
-early-top: $(TOP)/place/mre_top.def
-	signoff run signoff/mre_top.toml --early $< --out $(BUILD)/signoff/early-top
+early-top: $(TOP)/place/mre_top.def $(foreach corner,slow typical fast,$(TOP)/slice/mre_slice_$(corner).lib)
+	signoff run signoff/mre_top.toml --early $< --out $(BUILD)/signoff/early-top \
+		-D slice_lef=$(TOP)/slice/mre_slice.lef -D slice_lib=$(TOP)/slice/mre_slice
 
 # SLVT share of each placed level; a limit of 1% must fail, to show the check can
 check-slvt: $(SLICE)/place/mre_slice.def $(TOP)/place/mre_top.def

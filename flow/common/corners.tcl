@@ -11,11 +11,11 @@ foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
-# SS and FF, three thresholds each; the macros have a typical view only, which serves both corners
+# SS, FF and TT, three thresholds each; the macros have a typical view only, which serves every corner
 define_corners {*}$corners
 set libraries $platform/lib/NLDM
 foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS fast FF typical TT} $corner]
     foreach vt {RVT LVT SLVT} {
         read_liberty -corner $corner $libraries/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
         read_liberty -corner $corner $libraries/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz

@@ -7,7 +7,7 @@ include tools/backend.mk
 cts-slice: $(SLICE)/cts/4_1_cts.odb
 route-slice: $(SLICE)/route/5_2_route.odb
 gds-slice: $(SLICE)/final/mre_slice.gds
-views-slice: $(SLICE)/views/mre_slice.lef $(SLICE)/views/mre_slice_slow.lib $(SLICE)/views/mre_slice_fast.lib
+views-slice: $(SLICE)/views/mre_slice.lef $(foreach corner,slow fast typical,$(SLICE)/views/mre_slice_$(corner).lib)
 
 $(SLICE)/cts/%: export FROM = $(SLICE)/place/3_3_place.odb
 $(SLICE)/route/%: export FROM = $(SLICE)/cts/4_1_cts.odb
@@ -38,9 +38,9 @@ $(SLICE)/views/mre_slice_slow.lib $(SLICE)/views/mre_slice.lef &: $(SLICE)/final
 		$(SLICE)/views/mre_slice_view.sdc flow/mre_slice/views.tcl
 	$(call layout_corners,mre_slice,views,$(SLICE)/views,slow)
 
-$(SLICE)/views/mre_slice_fast.lib: $(SLICE)/final/6_final.odb $(SLICE)/final/mre_slice.spef \
-		$(SLICE)/views/mre_slice_view.sdc flow/mre_slice/views.tcl
-	$(call layout_corners,mre_slice,views,$(SLICE)/views,fast)
+$(SLICE)/views/mre_slice_fast.lib $(SLICE)/views/mre_slice_typical.lib: $(SLICE)/views/mre_slice_%.lib: \
+		$(SLICE)/final/6_final.odb $(SLICE)/final/mre_slice.spef $(SLICE)/views/mre_slice_view.sdc flow/mre_slice/views.tcl
+	$(call layout_corners,mre_slice,views,$(SLICE)/views,$*)
 
 # full sign-off of the routed slice
 signoff-slice: $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.gds

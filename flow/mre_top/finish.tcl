@@ -1,0 +1,35 @@
+source flow/common/clocks.tcl
+source flow/mre_top/slice_clocks.tcl
+
+# fill of each threshold, so that every gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_R]
+
+foreach corner $corners {
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/mre_slice_$corner.lib
+}
+read_db $::env(FROM)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# fill every gap in the rows; the taps stay where they are
+filler_placement $fill_cells
+global_connect
+check_placement
+check_layout
+
+# antennas, which the kit's LEF gives no rules for
+check_antennas -report_file $out/antenna.rpt
+
+# final database, netlist and parasitics
+save_stage 6_final
+write_verilog -remove_cells $physical_cells $out/mre_top.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/mre_top.spef
+read_spef $out/mre_top.spef
+report_stage 6_final
+report_clock_figures 6_final clk {slow fast}
+report_slice_clocks 6_final clk {slow fast}
