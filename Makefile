@@ -66,3 +66,4 @@ runs/mre_slice_place.png: $(SLICE)/place/mre_slice.def flow/common/picture.tcl
 -include flow/mre_top/top.mk
 -include flow/mre_slice/backend.mk
 include scripts/checks.mk
+include scripts/netlist_sims.mk
