@@ -33,3 +33,23 @@ check-slvt: $(SLICE)/place/mre_slice.def $(TOP)/place/mre_top.def
 # clock insertion of the routed slice, slice pin to any flop at the slow corner
 check-insertion-slice: $(SLICE)/final/6_final.def
 	python3 scripts/check_insertion.py --figures $(SLICE)/final/6_final.clock --limit-ps 350
+
+# clock insertion of the routed engine, engine pin to any of its flops at the slow corner
+check-insertion-top: $(TOP)/final/6_final.def
+	python3 scripts/check_insertion.py --figures $(TOP)/final/6_final.clock --limit-ps 595
+
+# every level from the RTL to GDS, sign-off of each, then the checks that sign-off does not make; outside CI
+.PHONY: signoff signoff-top own-checks
+
+$(BUILD)/signoff/mre_slice-full/report.json: $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.gds
+	signoff run $(SLICE_SIGNOFF) -j $(THREADS) --out $(@D)
+
+signoff-top: $(TOP)/final/6_final.def $(TOP)/final/mre_top.gds $(BUILD)/signoff/mre_slice-full/report.json \
+		$(foreach corner,slow typical fast,$(SLICE)/views/mre_slice_$(corner).lib)
+	signoff run signoff/mre_top.toml -j $(THREADS) --out $(BUILD)/signoff/mre_top-full
+
+own-checks: check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
+		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
+
+signoff: signoff-top
+	$(MAKE) -k own-checks

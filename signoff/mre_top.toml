@@ -45,3 +45,36 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "constant_output"
 names = ["fr_handle[0]", "fr_handle[1]", "fr_handle[12]", "fr_handle[13]", "fr_handle[24]", "fr_handle[25]", "fr_handle[36]", "fr_handle[37]"]
 reason = "free link b returns only handles of count bank b, so bits 1 and 0 of each link's handle are the constant b"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_reg_port.busy_level"]
+reason = "four-phase request, acknowledge and busy levels, each through a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.staged_write", "u_reg_port.staged_addr", "u_reg_port.staged_data"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data"]
+reason = "staged on reg_clk with the request and held until the acknowledge; the core's clock gate opens for them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held by the core until the request falls; reg_clk's clock gate opens for it only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.release_stage"]
+modes = ["func"]
+reason = "rst_n clears the core reset synchronizer at once and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.release_stage"]
+modes = ["func"]
+reason = "reg_rst_n clears the register-port reset synchronizer at once and is released through its two stages"
