@@ -63,11 +63,12 @@ set_output_delay {*}$register_outside -min 0 $outputs
 
 # test pins, held constant or unused in functional operation
 # The scan data pins carry nothing while scan_en is low, and their wires run about 100 um from the north edge
-# to the slices, so they are bounded by the cycle alone. Their budget is the shift mode's.
+# to the slices, so their functional bound leaves that wire its time. Their budget is the shift mode's.
+set test_budget 200
 set inputs [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$outside -max 0 $inputs
+set_input_delay {*}$outside -max $test_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 0 [get_ports scan_out]
+set_output_delay {*}$outside -max $test_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # resets

@@ -12,6 +12,13 @@ synth = "build/mre_top/synth/mre_top.v"
 def = "build/mre_top/final/6_final.def"
 gds = "build/mre_top/final/mre_top.gds"
 
+# scan data, which carries nothing in functional operation; the bound leaves the wire to each slice its time
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_top_func.sdc"]
