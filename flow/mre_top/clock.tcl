@@ -182,7 +182,11 @@ report_slice_clocks 4_0_offset clk {slow fast}
 
 # repair
 if {[info exists ::env(TREE_ONLY)]} return
+# Functional timing holds scan_en by case analysis, and the repair leaves such a net unbuffered. The case
+# is lifted while the design rules are repaired, so that the enable keeps its tree as the wires grow.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -23,7 +23,11 @@ report_stage 5_0_global
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+# Functional timing holds scan_en by case analysis, and the repair leaves such a net unbuffered. The case
+# is lifted while the design rules are repaired, so that the enable keeps its tree as the wires grow.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -28,9 +28,10 @@ $(TOP)/slice/mre_slice.lef $(TOP)/slice/mre_slice.lib &: $(SLICE)/place/mre_slic
 		constraints/mre_slice_budgets.tcl flow/mre_top/abstract.tcl
 	$(call layout,mre_top,abstract,$(TOP)/slice)
 
-# the placement estimate stands for every corner in an early run
-$(TOP)/slice/mre_slice_slow.lib $(TOP)/slice/mre_slice_typical.lib $(TOP)/slice/mre_slice_fast.lib: $(TOP)/slice/mre_slice.lib
-	cp $< $@
+# placement estimates of each corner for early runs, each written in a session of its own
+$(TOP)/slice/mre_slice_slow.lib $(TOP)/slice/mre_slice_typical.lib $(TOP)/slice/mre_slice_fast.lib: $(TOP)/slice/mre_slice_%.lib: \
+		$(SLICE)/place/mre_slice.def $(TOP)/slice/mre_slice_view.sdc flow/mre_top/estimate.tcl
+	$(call layout_corners,mre_top,estimate,$(TOP)/slice,$*)
 
 $(TOP)/floorplan/2_3_pdn.odb: $(TOP)/synth/mre_top.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(wildcard flow/common/*.tcl) flow/mre_top/setup.tcl \
 		flow/mre_top/floorplan.tcl flow/mre_top/scan.tcl flow/mre_top/pdn.tcl
