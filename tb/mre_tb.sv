@@ -196,6 +196,7 @@ module mre_tb;
   // scoreboard
   bit poison_allowed[PORTS][256];
   longint unsigned accept_edge[4096];
+  longint unsigned egress_edge[PORTS][256];
   longint unsigned valid_since[PORTS];
   bit measure_latency = 0;
   int unsigned worst_latency = 0;
@@ -235,6 +236,7 @@ module mre_tb;
           desc = eg_desc[57*p +: 57];
           seq = eg_seq[8*p +: 8];
           egress_transfers++;
+          egress_edge[p][seq] = cycle;
           if (p == trace_port)
             note($sformatf("port %0d egress seq %0d handle %03h%s", p, seq, desc[11:0], eg_poison[p] ? " poisoned" : ""));
           text = model.egress(p, desc, seq, eg_poison[p]);
@@ -877,6 +879,16 @@ module mre_tb;
     clear_counter(slice_reg(2, 2));
   endtask
 
+  // port i of every slice
+  int lane_group[8];
+
+  task automatic define_lane_groups();
+    for (int i = 0; i < 8; i++) begin
+      lane_group[i] = fresh_group();
+      define_group(lane_group[i], 32'h0101_0101 << i, 0);
+    end
+  endtask
+
   // SEC-DED through ERR_INJECT
   int unsigned corrected[PORTS];
   int unsigned uncorrectable[PORTS];
@@ -1044,6 +1056,59 @@ module mre_tb;
     drain();
   endtask
 
+  // a new entry next in line behind a prefetched one enters the prefetch buffer from the issue
+  // register when the egress departs in its issue cycle, so an error injected into its replay copy
+  // never shows. Offset 4 makes eg_ready rise in that cycle, 3 and 5 give the bypass and the stall.
+  task automatic ecc_clean_copy(int index, int release_offset, bit readback);
+    bit [31:0] word;
+    bit [7:0] seq[4];
+    int handle;
+    int port;
+    int unsigned waited = 0;
+
+    for (int s = 0; s < 4; s++)
+      u_partners.stall[8 * s + index] = 1;
+    void'(send(lane_group[index]));
+    void'(send(lane_group[index]));
+    wait_sent();
+    cycles(12);
+    word = {21'b0, 6'(41), 1'b1, 3'(index), 1'b1};
+    for (int s = 0; s < 4; s++)
+      write_reg(12'h820 + 12'(64 * s), word);
+
+    @(negedge clk);
+    for (int s = 0; s < 4; s++)
+      seq[s] = model.next_seq(8 * s + index);
+    handle = send(lane_group[index]);
+    if (handle < 0)
+      return;
+    accept_edge[handle] = 0;
+    while (accept_edge[handle] == 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (accept_edge[handle] == 0) begin
+      fail($sformatf("write of handle %03h to ports %0d of each slice not accepted", handle, index));
+      return;
+    end
+    while (cycle < accept_edge[handle] + release_offset)
+      @(negedge clk);
+    for (int s = 0; s < 4; s++)
+      u_partners.stall[8 * s + index] = 0;
+
+    // the new entry leaves right behind the two before it, whichever way it took
+    for (int s = 0; s < 4; s++) begin
+      port = 8 * s + index;
+      wait_received(port, model.next_seq(port));
+      if (egress_edge[port][seq[s]] != accept_edge[handle] + release_offset + 4)
+        fail($sformatf("port %0d: entry %0d left %0d cycles after its ingress edge, %0d expected", port, seq[s],
+                       egress_edge[port][seq[s]] - accept_edge[handle], release_offset + 4));
+    end
+    if (readback)
+      for (int s = 0; s < 4; s++)
+        check_reg(12'h820 + 12'(64 * s), word & ~32'h1, " (ERR_INJECT after a clean-copy injection)");
+  endtask
+
   int other_group[8];
 
   task automatic test_ecc();
@@ -1065,6 +1130,12 @@ module mre_tb;
     ecc_count_up(260);
     ecc_resend_all(9);
     ecc_resend_all(39);
+
+    // replay copies that are never read
+    define_lane_groups();
+    for (int offset = 3; offset <= 5; offset++)
+      for (int i = 0; i < 8; i++)
+        ecc_clean_copy(i, offset, offset == 3);
 
     drain();
     cycles(100);
@@ -1498,10 +1569,61 @@ module mre_tb;
     wait_sent();
   endtask
 
+  // every port of one slice retires 32 distinct handles in the same cycles, after the other members,
+  // so the frees follow that slice's two decrement links. The burst is long because a bank queue
+  // below half full holds each of its last entries for up to 16 cycles, a tail of about 50 cycles.
+  task automatic slice_decrement_rate(int slice, inout real worst_rate);
+    longint unsigned frees_before;
+    longint unsigned seen;
+    longint unsigned first_free = 0;
+    longint unsigned last_free = 0;
+    int unsigned waited = 0;
+    int unsigned owed;
+    real rate;
+
+    for (int i = 0; i < 8; i++)
+      u_partners.hold[8 * slice + i] = 1;
+    repeat (32)
+      for (int i = 0; i < 8; i++)
+        void'(send(lane_group[i]));
+    wait_sent();
+    for (int p = 0; p < PORTS; p++)
+      wait_received(p, model.next_seq(p));
+    cycles(60);
+    owed = model.outstanding();
+    if (owed != 256)
+      fail($sformatf("slice %0d: %0d frees owed before the release, 256 expected", slice, owed));
+
+    frees_before = free_transfers;
+    seen = free_transfers;
+    for (int i = 0; i < 8; i++)
+      u_partners.hold[8 * slice + i] = 0;
+    while (free_transfers - frees_before < owed && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+      if (free_transfers != seen) begin
+        if (seen == frees_before)
+          first_free = cycle;
+        last_free = cycle;
+        seen = free_transfers;
+      end
+    end
+    if (free_transfers - frees_before != owed) begin
+      fail($sformatf("slice %0d: %0d of %0d handles freed", slice, free_transfers - frees_before, owed));
+      return;
+    end
+
+    rate = real'(owed) / real'(last_free - first_free + 1);
+    note($sformatf("slice %0d: %0d frees in %0d cycles", slice, owed, last_free - first_free + 1));
+    if (rate < worst_rate)
+      worst_rate = rate;
+  endtask
+
   task automatic test_limits();
     bit [7:0] first_seq;
     int all_group;
     int empty_group;
+    real rate = 2.0;
 
     start();
     for (int s = 0; s < 4; s++)
@@ -1575,6 +1697,15 @@ module mre_tb;
     for (int p = 0; p < PORTS; p++)
       u_partners.hold[p] = 0;
     drain();
+
+    // decrements on both links of every slice
+    define_lane_groups();
+    for (int s = 0; s < 4; s++)
+      slice_decrement_rate(s, rate);
+    drain();
+    $display("FIGURE slice_decrements_per_cycle %0.3f", rate);
+    if (rate < 1.2)
+      fail($sformatf("a slice returned %0.3f decrements a cycle from eight ports, at least 1.2 expected", rate));
 
     set_on_nonzero(12'h123, 5, 12, 21);
     drain();
