@@ -35,6 +35,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset $m7_strap_offset
 
 # M8 and M9 mesh, a power strap through the centre of every power bump and a ground strap through every ground bump
+# The straps are 2.0 um wide, the most that M8 and M9 take, since M9 is thin and the ground bumps stand over
+# the slices in two rows only. At 1.6 um the ground rail dropped 2.5% at the east slice.
 set m8_offset [expr {fmod($bump_y - $core_bottom + 10 * $mesh_strap_pitch, $mesh_strap_pitch)}]
 set m9_offset [expr {fmod($bump_x - $core_left + 10 * $mesh_strap_pitch, $mesh_strap_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing -pitch $mesh_strap_pitch -offset $m8_offset
@@ -50,17 +52,26 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # slices, joined from M7 to their M6 strap pins
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+# Each slice draws about 90 mW through its M6 pins, which are narrow straps across its width. With the core's
+# M7 straps at 10.8 um the current ran up to 5 um along them to a via, and the first routed engine dropped
+# 3.9% at the slices. Over the slices M7 carries few signals, so the straps there stand at 2.7 um.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo {0 0}
+add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $slice_m7_pitch \
+    -offset $m7_strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # group table and count banks, whose supply pins are M4 bars across the macro
-define_pdn_grid -name memories -macro -cells [list $group_macro $bank_macro] -voltage_domains CORE \
-    -halo [list $macro_halo_x $macro_halo_y]
+# Like the slice's replay buffers, each memory gets its own M5 straps at 2 um, since the core's straps at
+# 5.4 um cross it only a few times. The grid keeps no halo, which would cut the core straps beside it.
+define_pdn_grid -name memories -macro -cells [list $group_macro $bank_macro] -voltage_domains CORE -halo {0 0}
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch 2.0 -offset 1.2
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# supply pins: each bump is a 16 um pad on M9, fed at every strap of its rail that crosses the pad
+# supply pins: each bump is a 16 um pad on M9, fed at every strap of its rail that it covers at least half of
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net {VDD VSS} type {POWER GROUND} shift {0 1} {
     set supply [$block findNet $net]
@@ -73,7 +84,13 @@ foreach net {VDD VSS} type {POWER GROUND} shift {0 1} {
         }
     }
     set straps [lsort -integer -unique $straps]
-    set port [odb::dbBTerm_create $supply $net]
+    # the slices' M7 straps end at the die's south edge, where pdngen makes pins of them; the bumps replace those
+    set port [$block findBTerm $net]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $supply $net]
+    } else {
+        foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+    }
     $port setSigType $type
     $port setIoType INOUT
     set half_pad [expr {round($bump_pad / 2 * $dbu)}]
@@ -85,10 +102,11 @@ foreach net {VDD VSS} type {POWER GROUND} shift {0 1} {
             set y [expr {round(($bump_y + $row * $bump_pitch + $shift * $half_pitch) * $dbu)}]
             set fed 0
             foreach strap $straps {
-                if {abs($strap - $x) + $half_strap > $half_pad} continue
+                set left [expr {max($strap - $half_strap, $x - $half_pad)}]
+                set right [expr {min($strap + $half_strap, $x + $half_pad)}]
+                if {$right - $left < $half_strap} continue
                 set pin [odb::dbBPin_create $port]
-                odb::dbBox_create $pin $m9 [expr {$strap - $half_strap}] [expr {$y - $half_pad}] \
-                    [expr {$strap + $half_strap}] [expr {$y + $half_pad}]
+                odb::dbBox_create $pin $m9 $left [expr {$y - $half_pad}] $right [expr {$y + $half_pad}]
                 $pin setPlacementStatus FIRM
                 incr fed
             }

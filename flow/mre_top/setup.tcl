@@ -44,8 +44,9 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
-set mesh_strap_width 1.6
-set mesh_strap_spacing 2.0
+set slice_m7_pitch 2.7
+set mesh_strap_width 2.0
+set mesh_strap_spacing 1.6
 set mesh_strap_pitch 7.2
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
