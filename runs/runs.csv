@@ -27,3 +27,8 @@ slice_route_03,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,50
 slice_route_04,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,5012.4,33192,trial: replay buffers' macro grid with its own M5 straps at 2.0 um and halo 0 in a copy of the grid script; rebuilt from the floorplan; IR 0.39% on both rails; sign-off setup +0.033 ns and hold +0.016 ns; grid drc lvs routing clocks electrical pass
 slice_route_04_halo,2026-12-21,aa9b6a1-dirty,mre_slice,route,0.000,0.000,0.017,0,0,4997.3,33014,trial: the same macro grid with the placement halo of 0.54 by 1.08 um; core straps cut beside the buffers and rails there without vias (PDN-0257); IR 1.17% on VDD at replay buffer 0's clock buffer
 slice_signoff_01,2026-12-21,4c2aa46,mre_slice,signoff,0.033,0.000,0.016,0,0,5012.4,33192,full sign-off SIGNOFF PASS with the replay buffers' own M5 straps; static drop 0.39%; utilization 56.2%; power 89.4 mW
+top_route_01,2026-12-21,98343fa-dirty,mre_top,route,-0.453,-43.307,-0.002,66,83265,,28918,first pass against the routed slice's views; 3792 hold buffers on the port links placed north of the slices; the links detoured along the south edge; stopped in the first pass of detailed route
+top_route_02,2026-12-21,cad30e6,mre_top,signoff,0.020,0.000,0.005,0,0,3333.2,24646,port link nets kept and slice clock offsets; full sign-off FAIL on IR 3.86%/4.16% and scan_en slew and unlisted crossings and scan port bounds and the tool items; 21 checks passed
+top_ir_01,2026-12-21,2f8dd4a-dirty,mre_top,signoff,,,,0,0,,,trial: M7 at 3.6 um over the slices and own M5 straps over the memories; sign-off ir and electrical only; VDD passes and VSS 2.53% at the east slice; slew passes
+top_route_03,2026-12-21,ddc19c5,mre_top,signoff,0.023,0.000,0.004,0,0,3273.3,23796,M7 at 2.7 um over the slices and M8/M9 at 2.0 um; full sign-off SIGNOFF OPEN with 26 passed; IR 2.08%; open only on the port link tool items and the throughput goal; flat timing met
+slice_signoff_02,2026-12-21,ddc19c5,mre_slice,signoff,0.033,0.000,0.016,0,0,5012.4,33192,the same layout rebuilt in a clean clone by make signoff; SIGNOFF PASS with --record (new figure bench_slice_decrements_per_cycle 1.48)

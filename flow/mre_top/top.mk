@@ -86,3 +86,11 @@ runs/mre_top_route.png: $(TOP)/route/5_2_route.odb $(TOP_SLICE_VIEWS)/mre_slice.
 	MACROS="$(TOP_MACROS)" LEFS=$(abspath $(TOP_SLICE_VIEWS)/mre_slice.lef) DEF=$(abspath $(TOP)/route/5_2_route.def) \
 	IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/mre_top/picture.tcl > $(TOP)/route/picture.log 2>&1
+
+# a small one for the README
+pictures: runs/mre_top_route_small.png
+
+runs/mre_top_route_small.png: $(TOP)/route/5_2_route.odb $(TOP_SLICE_VIEWS)/mre_slice.lef flow/mre_top/picture.tcl
+	MACROS="$(TOP_MACROS)" LEFS=$(abspath $(TOP_SLICE_VIEWS)/mre_slice.lef) DEF=$(abspath $(TOP)/route/5_2_route.def) \
+	IMAGE=$(abspath $@) RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/mre_top/picture.tcl > $(TOP)/route/picture_small.log 2>&1
