@@ -645,6 +645,17 @@ budgeted at the slow corner as follows.
 The top's registers are balanced to the same arrival as the slices'
 registers, so the engine crossings and the port budgets count from one mean
 arrival. The SRAMs' clock pins are balanced with the registers around them.
+The tree builder takes each slice's clock pin as a sink with the internal
+latency that the slice's timing view gives (about 226 ps at SS), so the
+pins are clocked about that much ahead of the top's registers.
+
+The engine's port links run from each engine pin straight onto its slice
+pin, so no buffer can stand on them, and their hold is met by the slice's
+clock alone. A link's input and output hold share a window of about 20 ps
+at FF, which the 5% derates on the long top tree take most of. After the
+tree is built, each slice's clock pin gets the buffer, of fifteen sizes
+and thresholds, or none, that best evens out the hold of its links at both
+corners while their setup keeps 20 ps.
 
 Timing budgets
 ==============
@@ -673,6 +684,14 @@ driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
    * - scan ports (shift)
      - 4.0 ns (40% of 10 ns)
      - 4.0 ns
+   * - ``scan_in``, ``scan_out`` (func)
+     - 200 ps
+     - 200 ps
+
+The scan data pins carry nothing in functional operation, and their wires
+run about 100 um from the north edge to each slice, so their functional
+bound leaves that wire its time. The resets count from the ideal clock edge,
+so that their bounds hold their wires alone.
 
 The slice budgets are derived from the engine's and from one cycle for each
 crossing between top and slice, and hold in all four placed contexts with one
@@ -890,13 +909,22 @@ in this way overestimates.
 The bump pitch is 36 um for each rail (450 M9 tracks), with the VSS bumps
 offset from the VDD bumps by half a pitch in both directions. That gives 15
 x 5 bump sites a rail over the engine. Each bump is a 16 um pad on M9, fed
-at each strap of its rail that crosses the pad. The margin of 0.8 points
+at each strap of its rail that it covers at least half of. The margin of 0.8 points
 covers the cell allowance and the typical-only SRAM views. One source point
 a bump would roughly double the drop to about 3.3% and is not used. A bump
 over the slice row feeds about 1,300 um2, about 4.9 mW or 7 mA at 0.7 V, and
 the engine draws about 0.2 W, or 0.3 A a rail, in all. The slice's own drop
 is estimated at 0.3% against its 0.6%. All drop figures above are estimates
 to be replaced by the sign-off IR runs of both levels.
+
+The first routed engine dropped 3.9% (VDD) and 4.2% (VSS) at the slices.
+Each slice draws about 90 mW through its M6 strap pins, which are only
+0.288 um wide, and with the core's M7 straps 10.8 um apart the current ran
+up to 5 um along them to a via. The grid therefore has M7 straps 2.7 um
+apart over the slices (10.8 um elsewhere), where M7 carries few signals,
+own M5 straps at 2 um over each memory, and an M8 and M9 mesh of 2.0 um
+straps, the widest these layers take, at a pitch of 7.2 um. The engine then
+dropped 2.08% (14.5 mV) at sign-off, and the slice 0.39% from its pins.
 
 Targets
 =======
