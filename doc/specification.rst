@@ -649,13 +649,11 @@ The tree builder takes each slice's clock pin as a sink with the internal
 latency that the slice's timing view gives (about 226 ps at SS), so the
 pins are clocked about that much ahead of the top's registers.
 
-The engine's port links run from each engine pin straight onto its slice
-pin, so no buffer can stand on them, and their hold is met by the slice's
-clock alone. A link's input and output hold share a window of about 20 ps
-at FF, which the 5% derates on the long top tree take most of. After the
-tree is built, each slice's clock pin gets the buffer, of fifteen sizes
-and thresholds, or none, that best evens out the hold of its links at both
-corners while their setup keeps 20 ps.
+The engine's port links each pass one buffer in the link strip, which the
+repairs leave as it is, so their hold is met by that buffer and the slice's
+clock. After the tree is built, each slice's clock pin gets the buffer, of
+fifteen sizes and thresholds, or none, that best evens out the hold of its
+links at both corners while their setup keeps 20 ps.
 
 Timing budgets
 ==============
@@ -794,12 +792,12 @@ slice's supply pins.
 Engine
 ------
 
-The engine is 553.80 x 203.58 um, wider than the 520 x 195 um of the plan
+The engine is 553.80 x 206.82 um, wider than the 520 x 195 um of the plan
 because the slice outline grew with its placed cell area. The four slices
-sit in one row flush with the die's south edge, and ``u_slice2`` and
-``u_slice3`` are mirrored about the y axis (MY), so the top links of all four
-slices face the centre. Each engine port pin lies on the track of its slice
-pin.
+sit in one row on the link strip along the die's south edge, and
+``u_slice2`` and ``u_slice3`` are mirrored about the y axis (MY), so the top
+links of all four slices face the centre. Each engine port pin lies on the
+south edge on the track of its slice pin.
 
 The channels between slices are planned at 5 um and are at most 10 um. The
 slice pitch must be a multiple of 0.048 um, which sets the channel to
@@ -808,6 +806,24 @@ placed at x = 8.496 um (177 x 0.048 um), which puts the four slices at 8.496,
 143.952, 279.408 and 414.864 um and leaves about 8.5 um between the outer
 slices and the die's side edges. The floorplan script derives all of these
 from the slice abstract.
+
+The link strip is 12 rows (3.24 um) high and runs under the slice row from
+the west end of the first slice's halo to the east end of the last one's.
+Each of the 2,528 port links has its own ``BUFx2_ASAP7_75t_R`` there,
+between the engine pin and the slice pin, so that every engine port has a
+buffer and a routed wire of its own. A buffer is placed under its slice pin,
+and neighbouring pins take rows 1 to 10 in turn. Pins stand at least 0.144
+um apart and a buffer is 0.27 um wide, so the buffers of one row never
+overlap and none moves more than two widths from its pin. Row 0 on the die's
+edge and row 11 under the slices hold no cells. The buffers and both nets of
+each link are kept from the repairs.
+
+The strip's rails are fed by M5 pairs that stand in the gaps the slices
+leave between their south pins above their own M5 straps, every 5.4 um, and
+in the channels. An M6 pair across the strip, below the lowest switch bus
+band, joins them to the slices' M7 straps, which continue down over the
+strip. The core's own M5 straps stop at the strip, whose M5 tracks carry the
+links.
 
 The M5 tracks of both levels lie at 0.012 um plus a multiple of 0.048 um
 from the origin. An R0 slice placed at a multiple of 0.048 um keeps its pins
@@ -831,11 +847,12 @@ Switch buses on M6
 ------------------
 
 A third of the M6 tracks is reserved for the switch's buses that cross the
-engine. Counted from the die's south edge, band ``k`` holds M6 tracks
+engine. Counted from the slices' south edge, band ``k`` holds M6 tracks
 ``72k+48`` to ``72k+71``, the upper third of each period, and covers y =
-4.608k + 3.072 um to 4.608(k+1) um. Because the slices sit flush with the
-south edge, the bands fall at the same heights in each slice, in the
-channels and in the top. Nothing of the engine, signal or power, is drawn on
+4.608k + 3.072 um to 4.608(k+1) um. The engine draws the same bands at the
+same heights over the slices, the channels, the top and the link strip,
+where the band below the slices' first one starts 1.704 um above the die's
+edge. Nothing of the engine, signal or power, is drawn on
 M6 in a band. A slice of 102.33 um holds 22 bands, and its M6 supply straps
 lie in the middle of the free stretch between two bands.
 

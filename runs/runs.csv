@@ -33,3 +33,4 @@ top_ir_01,2026-12-21,2f8dd4a-dirty,mre_top,signoff,,,,0,0,,,trial: M7 at 3.6 um 
 top_route_03,2026-12-21,ddc19c5,mre_top,signoff,0.023,0.000,0.004,0,0,3273.3,23796,M7 at 2.7 um over the slices and M8/M9 at 2.0 um; full sign-off SIGNOFF OPEN with 26 passed; IR 2.08%; open only on the port link tool items and the throughput goal; flat timing met
 slice_signoff_02,2026-12-21,ddc19c5,mre_slice,signoff,0.033,0.000,0.016,0,0,5012.4,33192,the same layout rebuilt in a clean clone by make signoff; SIGNOFF PASS with --record (new figure bench_slice_decrements_per_cycle 1.48)
 make_signoff_01,2026-12-21,ddc19c5,both,signoff,0.023,0.000,0.004,0,0,3273.3,23796,make signoff in a clean clone: both levels to GDS; slice sign-off FAIL on record only (new bench figure); after the slice's --record run and eef0dcf it resumed: engine SIGNOFF OPEN with 26 passed and record matched; every own check and fault test passed
+top_strip_01,2026-12-21,58fe348 rtl+strip flow,mre_top,signoff,0.000,0.000,-0.003,0,0,3355.8,22588,link strip of 12 rows with one buffer a port link; sign-off electrical and parasitics only: both pass (port_buffers pass); hold -2.9 ps on the link inputs at FF before the rebudget

@@ -2,6 +2,7 @@
 """Holds a placed slice or engine, and the flow's settings, to the floorplan and scan targets."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -15,6 +16,7 @@ UTILIZATION_BAND = 3.0
 EDGE_LAYER = "M5"
 BAND_TRACKS, BAND_PERIOD_TRACKS, M6_PITCH = 24, 72, 0.064
 CHANNEL_LIMIT = 10.0
+SITE_WIDTH = 0.054
 SCAN_CHAINS = {"mre_slice": 4, "mre_top": 4}
 SCAN_MASTER = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF(?!ASR)")
@@ -132,7 +134,7 @@ def check_edges(design, signal_pins, north_prefixes, report):
     report.item("clock_pin", ok, "clk at the middle of the north edge" if ok else f"clk at {None if clock is None else (clock.x, clock.y)}")
 
 
-def check_bands(design, report, offset=None):
+def check_bands(design, report, offset):
     x0, y0, x1, y1 = design.die
     height = BAND_TRACKS * M6_PITCH
     period = BAND_PERIOD_TRACKS * M6_PITCH
@@ -142,15 +144,15 @@ def check_bands(design, report, offset=None):
     if not bands:
         report.item("bands", False, "no M6 band blockages")
         return []
-    start = bands[0][1] if offset is None else offset
     expected = []
-    y = start
+    y = offset - math.ceil((offset - y0) / period - 1e-6) * period
     while y < y1 - 1e-6:
-        expected.append((round(y, 3), round(min(y + height, y1), 3)))
+        if y + height > y0 + 1e-6:
+            expected.append((round(max(y, y0), 3), round(min(y + height, y1), 3)))
         y += period
     found = [(round(rect[1], 3), round(rect[3], 3)) for rect in bands]
-    report.item("bands", found == expected, f"{len(found)} bands of {height:.3f} um every {period:.3f} um from y = {start:.3f}"
-                + ("" if found == expected else f", expected {len(expected)}"))
+    report.item("bands", found == expected, f"{len(found)} bands of {height:.3f} um every {period:.3f} um from y = {found[0][0]:.3f}"
+                + ("" if found == expected else f", expected {len(expected)} from y = {expected[0][0] if expected else offset:.3f}"))
     crossing = []
     for net, layer, (a, b, c, d) in design.special_shapes + design.net_shapes:
         if layer != "M6":
@@ -294,15 +296,35 @@ def check_slice(design, setup, report):
     report.item("top_links_east", north and not west, f"{len(north)} top-link pins, {len(west)} in the west half")
 
 
-def check_top(design, sizes, slice_lef, report):
+def slice_pin(pin_name, slices, width, pins):
+    """Slice instance, its own pin name and that pin's x in the engine, for one engine port link."""
+    base, bit = bit_of(pin_name)
+    engine = engine_port(base, bit)
+    instance = slices.get(f"u_slice{engine // 8}")
+    local = f"{base}[{bit - (engine // 8) * 8 * PORT_WIDTHS[base]}]"
+    if instance is None or local not in pins:
+        return None
+    lx = pins[local][0]
+    return instance, local, instance.x + (width - lx if instance.orient == "FN" else lx)
+
+
+def link_buffer_name(pin_name):
+    return "link_buffer_" + pin_name.replace("[", "_").replace("]", "")
+
+
+def check_top(design, sizes, setup, slice_lef, report):
     x0, y0, x1, y1 = design.die
     slices = {c.name: c for c in design.components.values() if c.master == "mre_slice"}
     want = {"u_slice0": "N", "u_slice1": "N", "u_slice2": "FN", "u_slice3": "FN"}
     wrong = [f"{name} {c.orient}" for name, c in slices.items() if want.get(name) != c.orient or c.status != "FIXED"]
     report.item("slice_orientation", sorted(slices) == sorted(want) and not wrong,
                 "u_slice0 and u_slice1 R0, u_slice2 and u_slice3 MY" if not wrong else f"{wrong[0]}")
-    flush = [name for name, c in slices.items() if abs(c.y - y0) > 1e-3]
-    report.item("slice_row", not flush, f"{len(slices)} slices flush with the south edge" + (f", not {flush[0]}" if flush else ""))
+    if not slices:
+        raise CheckError("no slices in the DEF")
+    strip_height = int(setup["link_rows"]) * float(setup["row_height"])
+    off_strip = [f"{name} at y = {c.y:.3f}" for name, c in sorted(slices.items()) if abs(c.y - (y0 + strip_height)) > 1e-3]
+    report.item("slice_row", not off_strip, f"{len(slices)} slices on the link strip at y = {strip_height:.3f} um"
+                + (f", not {off_strip[0]}" if off_strip else ""))
     width = sizes.get("mre_slice", (0, 0))[0]
     ordered = sorted(slices.values(), key=lambda c: c.x)
     channels = [round(right.x - (left.x + width), 3) for left, right in zip(ordered, ordered[1:])]
@@ -311,29 +333,149 @@ def check_top(design, sizes, slice_lef, report):
     on_grid = all(round(pitch * 1000) % 48 == 0 for pitch in pitches)
     report.item("slice_pitch", on_grid, f"pitch {pitches} um, a multiple of 0.048 um")
     pins = read_lef_pins(slice_lef, "mre_slice")
+    links = {}
     off_track = []
     for pin in design.pins.values():
-        base, bit = bit_of(pin.name)
-        if base not in SOUTH_PORTS:
+        if bit_of(pin.name)[0] not in SOUTH_PORTS:
             continue
-        engine = engine_port(base, bit)
-        instance = slices.get(f"u_slice{engine // 8}")
-        local = f"{base}[{bit - (engine // 8) * 8 * PORT_WIDTHS[base]}]"
-        if instance is None or local not in pins:
+        found = slice_pin(pin.name, slices, width, pins)
+        if found is None or pin.x is None or abs(found[2] - pin.x) > 1e-3:
             off_track.append(pin.name)
-            continue
-        lx = pins[local][0]
-        x = instance.x + (width - lx if instance.orient == "FN" else lx)
-        if abs(x - pin.x) > 1e-3:
-            off_track.append(pin.name)
+        if found is not None:
+            links[pin.name] = found
     report.item("pins_on_slice_tracks", not off_track, f"{len(off_track)} engine port pins off their slice pin's x"
                 + (f" ({off_track[0]})" if off_track else ""))
+    south = [p for p in design.pins.values() if bit_of(p.name)[0] in SOUTH_PORTS]
+    off_edge = [p.name for p in south if p.y is None or abs(p.y - y0) > 0.5]
+    report.item("south_pins", south and not off_edge, f"{len(south)} port-link pins on the south edge"
+                + (f", not {off_edge[0]}" if off_edge else ""))
     north = [p for p in design.pins.values() if p.net not in ("VDD", "VSS") and not bit_of(p.name)[0] in SOUTH_PORTS]
     misplaced = [p.name for p in north if abs(p.y - y1) > 0.5]
     report.item("north_pins", not misplaced, f"{len(north)} pins on the north edge" + (f", not {misplaced[0]}" if misplaced else ""))
     memories = {c.name.replace("\\", ""): c for c in design.components.values() if c.master.startswith("fake")}
     report.item("memories", len(memories) == 5 and all(c.status == "FIXED" and c.orient in ("N", "FN") for c in memories.values()),
                 f"{len(memories)} memories fixed, R0 or MY")
+    check_link_strip(design, sizes, setup, ordered, width, south, links, report)
+
+
+def check_link_strip(design, sizes, setup, ordered, width, south, links, report):
+    x0, y0, x1, y1 = design.die
+    row_height = float(setup["row_height"])
+    link_rows = int(setup["link_rows"])
+    strip_top = y0 + link_rows * row_height
+    slice_west, slice_east = ordered[0].x, ordered[-1].x + width
+    halo_x = float(setup["macro_halo_x"])
+
+    # rows 1 to link_rows - 2, each across the slice row
+    under = [(x, y, length) for x, y, length in design.rows
+             if y < strip_top - 1e-6 and x < slice_east - 1e-6 and x + length > slice_west + 1e-6]
+    levels = sorted(round((y - y0) / row_height, 3) for _, y, _ in under)
+    short = [f"y = {y:.3f}" for x, y, length in under if x > slice_west + 1e-6 or x + length < slice_east - 1e-6]
+    want = [float(level) for level in range(1, link_rows - 1)]
+    report.item("strip_rows", levels == want and not short,
+                f"{len(under)} rows under the slice row at row heights {format_levels(levels)}, {len(want)} wanted at 1 to {link_rows - 2}"
+                + (f", one short of the slice row at {short[0]}" if short else ""))
+
+    # one buffer for each port link, kept in place
+    master = setup["link_buffer"]
+    expected = {link_buffer_name(pin.name): pin for pin in south}
+    buffers = {c.name: c for c in design.components.values() if c.name.startswith("link_buffer_")}
+    missing = sorted(set(expected) - set(buffers))
+    extra = sorted(set(buffers) - set(expected))
+    wrong = sorted(f"{name} {c.master} {c.status}" for name, c in buffers.items() if c.master != master or c.status != "FIXED")
+    report.item("link_buffers", bool(expected) and not missing and not extra and not wrong,
+                f"{len(buffers)} fixed {master} link buffers for {len(expected)} port links"
+                + (f", {len(missing)} missing ({missing[0]})" if missing else "")
+                + (f", {len(extra)} on no port link ({extra[0]})" if extra else "")
+                + (f", {len(wrong)} of another cell or not fixed ({wrong[0]})" if wrong else ""))
+
+    # each under its slice pin, in a strip row
+    # The strip's placement shifts a buffer by up to two of its widths when the nearest rows are taken, and
+    # rounds it to a site.
+    buffer_width = sizes.get(master, (0, 0))[0]
+    reach = 2 * buffer_width + SITE_WIDTH / 2
+    astray, worst = [], 0.0
+    centres = {}
+    for name, pin in expected.items():
+        buffer = buffers.get(name)
+        if buffer is None or buffer.x is None or pin.name not in links:
+            continue
+        centre = buffer.x + sizes.get(buffer.master, (0, 0))[0] / 2
+        centres[pin.name] = centre
+        level = (buffer.y - y0) / row_height
+        in_row = abs(level - round(level)) < 1e-3 and 1 <= round(level) <= link_rows - 2
+        distance = abs(centre - links[pin.name][2])
+        worst = max(worst, distance)
+        if not in_row or distance > reach:
+            astray.append(f"{name} at ({buffer.x:.3f}, {buffer.y:.3f}), {distance:.3f} um from its pin")
+    report.item("link_buffer_place", bool(centres) and not astray,
+                f"{len(centres)} buffers in strip rows within {reach:.3f} um of their slice pin's x, worst {worst:.3f} um"
+                + (f", {len(astray)} astray ({astray[0]})" if astray else ""))
+
+    # port order along x within each slice, mirrored in the east pair
+    spans = {}
+    for pin_name, centre in centres.items():
+        instance = links[pin_name][0]
+        base, bit = bit_of(pin_name)
+        key = (instance.name, engine_port(base, bit))
+        low, high = spans.get(key, (centre, centre))
+        spans[key] = (min(low, centre), max(high, centre))
+    disorder = []
+    for instance in ordered:
+        ports = sorted((port, span) for (name, port), span in spans.items() if name == instance.name)
+        for (port, this), (following_port, following) in zip(ports, ports[1:]):
+            if instance.orient == "FN" and this[0] <= following[1] or instance.orient != "FN" and this[1] >= following[0]:
+                disorder.append(f"{instance.name} ports {port} and {following_port}")
+    report.item("link_buffer_order", bool(spans) and not disorder,
+                f"buffers of {len(spans)} ports in port order within their slices" + (f", not {disorder[0]}" if disorder else ""))
+
+    # port, buffer and slice pin, and nothing else on either net
+    pin_of = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            pin_of[(instance, pin)] = net
+    wrong_nets = []
+    for name, pin in sorted(expected.items()):
+        if pin.name not in links:
+            wrong_nets.append(f"{pin.name} has no slice pin")
+            continue
+        near, far = ("A", "Y") if pin.direction == "INPUT" else ("Y", "A")
+        joined = sorted(design.nets.get(pin.net, []))
+        if joined != sorted([("PIN", pin.name), (name, near)]):
+            wrong_nets.append(f"{pin.name} joins {joined}")
+            continue
+        link_net = pin_of.get((name, far))
+        joined = sorted(design.nets.get(link_net, []))
+        if link_net is None or joined != sorted([(name, far), (links[pin.name][0].name, links[pin.name][1])]):
+            wrong_nets.append(f"{name}/{far} on {link_net} joins {joined}")
+    report.item("link_nets", bool(expected) and not wrong_nets,
+                f"{len(expected) - len(wrong_nets)} of {len(expected)} port links run port to buffer to slice pin alone"
+                + (f", not {wrong_nets[0]}" if wrong_nets else ""))
+
+    # The strip holds its taps and the link buffers only. The link nets are kept from the repairs, so hold
+    # buffers never stand on them, and any other cell here would crowd the link buffers' rows.
+    west, east = slice_west - halo_x, slice_east + halo_x
+    taps, kept, stray = 0, 0, []
+    for c in design.components.values():
+        if c.x is None or c.master == "mre_slice":
+            continue
+        cell_width, cell_height = sizes.get(c.master, (0, 0))
+        if c.y >= strip_top - 1e-6 or c.y + cell_height <= y0 + 1e-6 or c.x >= east - 1e-6 or c.x + cell_width <= west + 1e-6:
+            continue
+        if TAP_MASTER.match(c.master):
+            taps += 1
+        elif c.name in expected:
+            kept += 1
+        else:
+            stray.append(f"{c.name} {c.master}")
+    report.item("strip_cells", not stray, f"{taps} taps, {kept} link buffers and {len(stray)} other cells in the link strip"
+                + (f" ({stray[0]})" if stray else ""))
+
+
+def format_levels(levels):
+    if levels and levels == [float(level) for level in range(int(levels[0]), int(levels[0]) + len(levels))]:
+        return f"{levels[0]:g} to {levels[-1]:g}"
+    return ", ".join(f"{level:g}" for level in levels) or "none"
 
 
 def check_settings(level, flow_dir, report):
@@ -367,8 +509,9 @@ def main():
         else:
             if not args.lef:
                 raise CheckError("the top's check needs the slice abstract (--lef)")
-            check_top(design, sizes, args.lef[0], report)
-            check_bands(design, report)
+            check_top(design, sizes, setup, args.lef[0], report)
+            strip_height = int(setup["link_rows"]) * float(setup["row_height"])
+            check_bands(design, report, design.die[1] + strip_height + float(setup["band_offset"]))
         check_chains(design, args.level, report)
         check_settings(args.level, args.flow, report)
     except (CheckError, OSError, ValueError, KeyError) as error:

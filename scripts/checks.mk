@@ -38,15 +38,8 @@ check-insertion-slice: $(SLICE)/final/6_final.def
 check-insertion-top: $(TOP)/final/6_final.def
 	python3 scripts/check_insertion.py --figures $(TOP)/final/6_final.clock --limit-ps 595
 
-# the engine's port links, which the sign-off's port buffer and parasitics checks can't follow into the slice
-check-port-links: $(TOP)/final/6_final.def $(SLICE)/final/mre_slice.v
-	python3 scripts/check_port_links.py --def $(TOP)/final/6_final.def --lef $(TOP_SLICE_VIEWS)/mre_slice.lef \
-		--netlist $(SLICE)/final/mre_slice.v
-	python3 tests/check_port_links_faults.py $(TOP)/route/5_2_route.def $(TOP_SLICE_VIEWS)/mre_slice.lef \
-		$(SLICE)/final/mre_slice.v $(BUILD)/faults/port_links
-
 # every level from the RTL to GDS, sign-off of each, then the checks that sign-off does not make; outside CI
-.PHONY: signoff signoff-top own-checks check-port-links check-insertion-top
+.PHONY: signoff signoff-top own-checks check-insertion-top
 
 $(BUILD)/signoff/mre_slice-full/report.json: $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.gds
 	signoff run $(SLICE_SIGNOFF) -j $(THREADS) --out $(@D)
@@ -55,7 +48,7 @@ signoff-top: $(TOP)/final/6_final.def $(TOP)/final/mre_top.gds $(BUILD)/signoff/
 		$(foreach corner,slow typical fast,$(SLICE)/views/mre_slice_$(corner).lib)
 	signoff run signoff/mre_top.toml -j $(THREADS) --out $(BUILD)/signoff/mre_top-full
 
-own-checks: check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top check-port-links \
+own-checks: check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
 signoff: signoff-top

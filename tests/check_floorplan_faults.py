@@ -49,10 +49,65 @@ def widen_channel(text):
     return re.sub(r"(- u_slice3 mre_slice \+ FIXED \( )(\d+)", lambda m: f"{m[1]}{int(m[2]) + 9600}", text, count=1)
 
 
+def slice_on_edge(text):
+    return re.sub(r"(- u_slice1 mre_slice \+ FIXED \( \d+ )\d+", r"\g<1>0", text, count=1)
+
+
+def move_buffer(text):
+    return re.sub(r"(- link_buffer_eg_desc_100 \S+ \+ FIXED \( )(\d+)", lambda m: f"{m[1]}{int(m[2]) + 5000}", text, count=1)
+
+
+def swap_buffers(text):
+    places = {}
+    for name in ("link_buffer_eg_valid_0", "link_buffer_eg_valid_1"):
+        found = re.search(rf"- {name} \S+ \+ FIXED (\( \d+ \d+ \) \S+)", text)
+        if not found:
+            return text
+        places[name] = found[1]
+    for name, other in (("link_buffer_eg_valid_0", "link_buffer_eg_valid_1"), ("link_buffer_eg_valid_1", "link_buffer_eg_valid_0")):
+        text = re.sub(rf"(- {name} \S+ \+ FIXED )\( \d+ \d+ \) \S+", lambda m: m[1] + places[other], text, count=1)
+    return text
+
+
+def drop_buffer(text):
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M)[1])
+    text, dropped = re.subn(r"^ *- link_buffer_eg_ready_5 [^;]*;\n", "", text, count=1, flags=re.M)
+    text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count - dropped} ;", text, count=1, flags=re.M)
+    return re.sub(r" \( link_buffer_eg_ready_5 [AY] \)", "", text)
+
+
+def port_to_slice(text):
+    found = re.search(r"- link_eg_valid_3 (\( u_slice\d \S+ \)) ", text)
+    if not found:
+        return text
+    slice_pin = found[1]
+    text = text.replace(f"- link_eg_valid_3 {slice_pin} ", "- link_eg_valid_3 ", 1)
+    return text.replace("- eg_valid[3] ( PIN eg_valid[3] ) ( link_buffer_eg_valid_3 Y )", f"- eg_valid[3] ( PIN eg_valid[3] ) {slice_pin}", 1)
+
+
+def cell_in_strip(text):
+    return re.sub(r"(- _\d+_ INVx1_ASAP7_75t_R)(?: \+ PLACED \( \d+ \d+ \) N)? ;", r"\1 + PLACED ( 200016 1350 ) FS ;", text, count=1)
+
+
+def row_under_slices(text):
+    row = re.search(r"^ROW LINK_ROW_10 (\S+) (\d+) (\d+) N (.*)$", text, re.M)
+    if not row:
+        return text
+    added = f"ROW LINK_ROW_11 {row[1]} {row[2]} {int(row[3]) + 270} FS {row[4]}"
+    return text.replace(row[0], f"{row[0]}\n{added}", 1)
+
+
 TOP_FAULTS = {
     "slice_orientation": turn_slice,
     "pins_on_slice_tracks": pin_off_track,
     "channels": widen_channel,
+    "slice_row": slice_on_edge,
+    "link_buffer_place": move_buffer,
+    "link_buffer_order": swap_buffers,
+    "link_buffers": drop_buffer,
+    "link_nets": port_to_slice,
+    "strip_cells": cell_in_strip,
+    "strip_rows": row_under_slices,
 }
 
 FAULTS = {

@@ -131,16 +131,18 @@ save_stage 4_0_tree
 report_slice_clocks 4_0_tree clk {slow fast}
 
 # port links
-# Each engine port link runs straight to its slice's pin under the slice's edge, where no buffer can stand, so
-# these nets are kept as they are, and their hold is met by the slice's clock alone.
+# Each engine port link has its own buffer in the link strip, kept with both its nets from the repairs, so
+# the links' hold is met by the buffer and the slice's clock alone.
 set link_inputs [get_ports {eg_ready* ack_valid* ack_seq* ack_retry*}]
 set link_outputs [get_ports {eg_valid* eg_desc* eg_seq* eg_poison* ack_ready*}]
 foreach port [concat $link_inputs $link_outputs] {
-    set net [$block findNet [get_full_name $port]]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || ![[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
-        error "port [get_full_name $port] does not run straight to a slice pin"
+    set name [get_full_name $port]
+    set buffer [$block findInst link_buffer_[string map {[ _ ] {}} $name]]
+    set net [$block findNet $name]
+    if {$buffer eq "NULL" || $net eq "NULL" || [llength [$net getITerms]] != 1 || [[lindex [$net getITerms] 0] getInst] ne $buffer} {
+        error "port $name does not run to its own link buffer"
     }
-    set_dont_touch [get_nets [$net getName]]
+    if {![$buffer isDoNotTouch] || ![$net isDoNotTouch]} { error "the link of $name is not kept from the repairs" }
 }
 
 # slice clock offsets

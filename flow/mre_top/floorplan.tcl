@@ -25,7 +25,8 @@ if {round($slice_pitch * $dbu) % round($slice_grid * $dbu) != 0} {
     error "slice pitch $slice_pitch um is not a multiple of $slice_grid um"
 }
 set die_width [expr {2 * $slice_margin_x + $slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
-set die_height [expr {$row_height * round(($slice_height + $strip_height) / $row_height)}]
+set link_strip_height [expr {$link_rows * $row_height}]
+set die_height [expr {$link_strip_height + $row_height * round(($slice_height + $strip_height) / $row_height)}]
 set core_left $core_margin_x
 set core_right [expr {$die_width - $core_margin_x}]
 set core_top [expr {$die_height - $core_margin_top}]
@@ -40,7 +41,7 @@ foreach row [$block getRows] {
     if {[[$row getBBox] yMin] == 0} { odb::dbRow_destroy $row }
 }
 
-# slices, flush with the south edge
+# slices, on the link strip along the south edge
 # The east pair is mirrored so that every slice turns its top links to the centre. place_macro puts the
 # mirrored outline where it is asked, which keeps the mirrored pins on the M5 tracks.
 set slices {}
@@ -55,7 +56,7 @@ foreach inst $slices {
     if {![regexp {u_slice(\d+)$} $name -> index]} { error "no slice number in $name" }
     set x [expr {$slice_margin_x + $index * $slice_pitch}]
     set orientation [expr {$index < $slice_count / 2 ? "R0" : "MY"}]
-    place_macro -macro_name $name -location [list $x 0] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list $x $link_strip_height] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set slice_x($index) $x
 }
@@ -117,11 +118,14 @@ set group_x [expr {$column_west - $macro_gap - $group_width}]
 set group_y [snap_down [expr {$core_top - $macro_margin_top - $group_height}] $macro_y_grid 0]
 place_memory $group_table $group_x $group_y R0
 
-# switch bus bands on M6, across slices and channels alike
+# switch bus bands on M6, across slices, channels and the link strip alike
 set m6 [[ord::get_db_tech] findLayer M6]
-for {set y $band_offset} {$y < $die_height} {set y [expr {$y + $band_pitch}]} {
+set band_first [expr {fmod($link_strip_height + $band_offset, $band_pitch) - $band_pitch}]
+for {set y $band_first} {$y < $die_height} {set y [expr {$y + $band_pitch}]} {
+    set bottom [expr {max($y, 0.0)}]
     set top [expr {min($y + $band_height, $die_height)}]
-    odb::dbObstruction_create $block $m6 0 [expr {round($y * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($top * $dbu)}]
+    if {$top <= $bottom} continue
+    odb::dbObstruction_create $block $m6 0 [expr {round($bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($top * $dbu)}]
 }
 
 # port links, each on the track of its slice pin
@@ -208,7 +212,7 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 
 # The rows beside the outer slices hold nothing of the top but their taps. They stay, because they keep the
 # core outline over the whole die, under soft blockages, which keep the placer away but leave the taps legal.
-set strip_bottom [expr {round(($slice_height + $macro_halo_y) * $dbu)}]
+set strip_bottom [expr {round(($link_strip_height + $slice_height + $macro_halo_y) * $dbu)}]
 set west_end [expr {round($slice_x(0) * $dbu)}]
 set east_end [expr {round(($slice_x([expr {$slice_count - 1}]) + $slice_width) * $dbu)}]
 [odb::dbBlockage_create $block 0 0 $west_end $strip_bottom] setSoft

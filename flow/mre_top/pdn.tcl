@@ -21,14 +21,15 @@ set bump_y [expr {($die_height - ($rows - 1) * $bump_pitch - $half_pitch) / 2}]
 
 # rails, M5 and M6 straps over the strip, M7 over everything
 # The M6 pair sits in the middle of the free stretch between two bands, at the heights of the slices' own
-# pairs. The offset is that of the first strap's centre line from the core's bottom edge.
+# pairs, which stand on the link strip. The offset is that of the first strap's centre line from the core's
+# bottom edge.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
 set free_height [expr {$band_pitch - $band_height}]
 set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
-set free_start [expr {$band_offset + $band_height - $band_pitch}]
+set free_start [expr {fmod($link_rows * $row_height + $band_offset, $band_pitch) + $band_height - $band_pitch}]
 set m6_strap_y [expr {$free_start + ($free_height - $pair_height + $m6_strap_width) / 2}]
 set m6_strap_offset [expr {fmod($m6_strap_y - $core_bottom + 10 * $band_pitch, $band_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $band_pitch -offset $m6_strap_offset
@@ -69,7 +70,23 @@ add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_stra
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# The link strip's M5 tracks belong to the port links, so the core's M5 straps stop short of it. Its span
+# runs from halo to halo of the slice row, on the sites of the rows beside it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set slice_left [expr {round($die_width * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    set slice_left [expr {min($slice_left, [[$inst getBBox] xMin])}]
+}
+set link_left [expr {$slice_left - round($macro_halo_x * $dbu)}]
+set link_left [expr {[$core xMin] + (($link_left - [$core xMin]) / $site_width) * $site_width}]
+set link_right [expr {$link_left + (([$die dx] - 2 * $link_left) / $site_width) * $site_width}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip_block [odb::dbObstruction_create $block $m5 $link_left 0 $link_right [expr {round($link_rows * $row_height * $dbu)}]]
+
 pdngen
+odb::dbObstruction_destroy $strip_block
+source flow/mre_top/link_strip.tcl
 
 # supply pins: each bump is a 16 um pad on M9, fed at every strap of its rail that it covers at least half of
 set m9 [[ord::get_db_tech] findLayer M9]

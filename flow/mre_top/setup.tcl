@@ -9,6 +9,11 @@ set slice_grid 0.048
 
 # outline
 set strip_height 101.25
+
+# link strip under the slices: one buffer for each port link, in rows 1 to 10 of the strip's 12 rows; the
+# row on the die's edge and the row under the slices stay empty
+set link_rows 12
+set link_buffer BUFx2_ASAP7_75t_R
 set core_margin_x 0.216
 set core_margin_top 1.08
 set row_height 0.27
@@ -27,7 +32,7 @@ set m3_track_pitch 0.036
 set macro_halo_x 2.592
 set macro_halo_y 3.24
 
-# bands of M6 kept for the switch buses, from y = 0 of the engine
+# bands of M6 kept for the switch buses, at the slices' own heights, measured from the slices' south edge
 set band_pitch 4.608
 set band_height 1.536
 set band_offset 3.072
@@ -49,6 +54,10 @@ set mesh_strap_width 2.0
 set mesh_strap_spacing 1.6
 set mesh_strap_pitch 7.2
 set m6_m7_cut_pitch 0.078
+set link_pin_gap 0.6
+set link_m6_y 0.51
+set link_strap_overhang 0.1
+set m7_reach 3.0
 set m8_m9_cut_pitch 0.114
 
 # bumps

@@ -34,7 +34,7 @@ $(TOP)/slice/mre_slice_slow.lib $(TOP)/slice/mre_slice_typical.lib $(TOP)/slice/
 	$(call layout_corners,mre_top,estimate,$(TOP)/slice,$*)
 
 $(TOP)/floorplan/2_3_pdn.odb: $(TOP)/synth/mre_top.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(wildcard flow/common/*.tcl) flow/mre_top/setup.tcl \
-		flow/mre_top/floorplan.tcl flow/mre_top/scan.tcl flow/mre_top/pdn.tcl
+		flow/mre_top/floorplan.tcl flow/mre_top/scan.tcl flow/mre_top/pdn.tcl flow/mre_top/link_strip.tcl
 	$(call layout,mre_top,floorplan scan pdn,$(TOP)/floorplan)
 
 $(TOP)/place/mre_top.def: $(TOP)/floorplan/2_3_pdn.odb flow/mre_top/place.tcl flow/mre_top/chains.tcl flow/common/scan.tcl
