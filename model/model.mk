@@ -1,7 +1,7 @@
 include tools/refmodel.mk
 
 REFMODEL_DIR = build/refmodel
-REFMODEL_ARGS ?=
+REFMODEL_ARGS ?= +architecture=2 +turnaround=2 +slice_fifo=256 +top_fifo=256 +bank_queue=2
 
 .PHONY: refmodel
 refmodel:

@@ -45,6 +45,7 @@ module mre_perf;
   int bank_queue = 4;
   int top_retire = 1;
   int fifo_handle_kept = 0;
+  int partner_tb = 0;
 
   // Reserves cover every word that can still arrive after the state that a
   // registered ready is computed from: on ds_, two words inside the slice and
@@ -221,8 +222,90 @@ module mre_perf;
   int order_errors;
   int now;
 
+  // second architecture: retirement in issue order, entries freed at acknowledgement
+  localparam int TRACK = 2048;
+
+  int architecture = 1;
+  int turnaround = 3;
+  int slice_retire = 2;
+  int top_retire_width = 2;
+  int free_depth = mre_pkg::FREE_DEPTH;
+  int room_limit = REPLAY - mre_pkg::DS_READY_LEAD - 4;
+  int slice_order_reserve = mre_pkg::DS_READY_LEAD + 4;
+  int trace_port = 0;
+
+  // ports
+  bit restart_pending[PORTS];
+  bit restart_retry[PORTS];
+  int restart_pin[PORTS];
+  int restart_decide[PORTS];
+  int restart_seq[PORTS];
+  int read_seq[PORTS];
+  int first_sent[PORTS][TRACK];
+  int ack_advance[PORTS];
+  int entry_index[PORTS][TRACK];
+  int entry_check[PORTS][TRACK];
+  int partner_last_due[PORTS];
+
+  // slice retirement unit and ready chain
+  int ack_count[PORTS];
+  int retired_ptr[PORTS];
+  int slice_pushed[SLICES];
+  int dec_valid[SLICES];
+  int crossing[SLICES];
+  int top_counter[SLICES];
+  bit port_room[PORTS];
+  bit slice_room[SLICES];
+  bit slice_ready[SLICES];
+  int done_handle[SLICES][FIFO_CAP];
+  int done_members[SLICES][FIFO_CAP];
+  int done_head[SLICES];
+  int done_size[SLICES];
+
+  // count banks: update stage, freed register, free queue and output register
+  bit update_valid[BANKS];
+  bit update_set[BANKS];
+  int update_handle[BANKS];
+  int update_amount[BANKS];
+  bit freed_valid[BANKS];
+  int freed_handle[BANKS];
+  int free_queue[BANKS][16];
+  int free_stored[BANKS];
+  bit fr_valid[BANKS];
+  int fr_handle[BANKS];
+  int queue_start[BANKS];
+
+  // statistics of the second architecture
+  longint restart_reads[PORTS];
+  longint restarts;
+  longint send_restarts;
+  longint restart_latency_sum;
+  int restart_latency_min;
+  int restart_latency_max;
+  longint retry_cost_sum;
+  longint retry_cost_count;
+  longint bypass_words;
+  longint retire_hist[SLICES][3];
+  longint top_retire_hist[3];
+  longint in_low_port_room;
+  longint in_low_slice_fifo;
+  longint in_low_banks;
+  longint bank_full_stalls;
+  longint reserve_stalls;
+  int skew_max[SLICES];
+  longint skew_hist[HIST];
+  int restart_first_seen[PORTS];
+  int restart_first_seq[PORTS];
+
   // workload set-up
   task automatic setup();
+    void'($value$plusargs("architecture=%d", architecture));
+    if (architecture == 2) begin
+      ready_percent = 100;
+      slice_fifo = 128;
+      top_fifo = 128;
+      bank_queue = 2;
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("cycles=%d", cycles));
@@ -252,6 +335,19 @@ module mre_perf;
     void'($value$plusargs("top_retire=%d", top_retire));
     void'($value$plusargs("fifo_handle_kept=%d", fifo_handle_kept));
     void'($value$plusargs("top_fifo_reserve=%d", top_fifo_reserve));
+    void'($value$plusargs("partner_tb=%d", partner_tb));
+    void'($value$plusargs("turnaround=%d", turnaround));
+    void'($value$plusargs("trace_port=%d", trace_port));
+    void'($value$plusargs("slice_retire=%d", slice_retire));
+    void'($value$plusargs("top_retire_width=%d", top_retire_width));
+    void'($value$plusargs("free_depth=%d", free_depth));
+    void'($value$plusargs("room_limit=%d", room_limit));
+    void'($value$plusargs("slice_order_reserve=%d", slice_order_reserve));
+    if (architecture < 1 || architecture > 2)
+      $fatal(1, "architecture must be 1 or 2");
+    if (turnaround < 2 || slice_retire < 1 || slice_retire > 2 || top_retire_width < 1 || top_retire_width > 2
+        || free_depth < 1 || free_depth > 16 || trace_port < 0 || trace_port >= PORTS)
+      $fatal(1, "turnaround 2 or more, retirements 1 or 2, free_depth 1 to 16, trace_port 0 to %0d", PORTS - 1);
     if (dec_links < 1 || dec_links > LINKS / SLICES)
       $fatal(1, "dec_links must be 1 to %0d", LINKS / SLICES);
     if (top_inorder && !slice_inorder)
@@ -326,6 +422,7 @@ module mre_perf;
       for (int b = 0; b < BANKS; b++)
         free_ring[i][b] = -1;
     in_ready = 1;
+    setup2();
   endtask
 
   task automatic schedule_ack(int p, int due, int value, bit retry);
@@ -333,6 +430,9 @@ module mre_perf;
       $error("port %0d: partner acknowledge list full", p);
       return;
     end
+    if (partner_tb && due < partner_last_due[p])
+      due = partner_last_due[p];
+    partner_last_due[p] = due;
     ack_due[p][ack_pending[p]] = due;
     ack_value[p][ack_pending[p]] = value;
     ack_is_retry[p][ack_pending[p]] = retry;
@@ -341,6 +441,17 @@ module mre_perf;
 
   // partner takes the descriptor that left in this cycle
   task automatic partner_receive(int p, int seq, bit first);
+    if (partner_tb) begin
+      if (seq != expected_seq[p])
+        return;
+      if (first && chance(retry_per_mille)) begin
+        schedule_ack(p, now + uniform(retry_min, retry_max), seq, 1);
+        return;
+      end
+      expected_seq[p]++;
+      schedule_ack(p, now + uniform(ack_min, ack_max), expected_seq[p], 0);
+      return;
+    end
     if (first && chance(retry_per_mille))
       retry_choices[p]++;
     if (seq != expected_seq[p])
@@ -947,6 +1058,8 @@ module mre_perf;
     end
     if (measuring && !in_ready)
       in_ready_low++;
+    if (architecture == 2)
+      return;
 
     // in_ready follows the captured ds_ready of every slice
     ready_next = 1;
@@ -1264,6 +1377,763 @@ module mre_perf;
              percentile(hist, total, 990000), percentile(hist, total, 999000), top);
   endtask
 
+  function automatic bit in_window(int p, int seq);
+    return seq >= ack_ptr[p] && seq <= high_ptr[p];
+  endfunction
+
+  function automatic int slice_mask(bit [31:0] members, int s);
+    return (members >> (SLICE_PORTS * s)) & ((1 << SLICE_PORTS) - 1);
+  endfunction
+
+  task automatic setup2();
+    for (int p = 0; p < PORTS; p++) begin
+      restart_pending[p] = 0;
+      ack_advance[p] = 0;
+      ack_count[p] = 0;
+      retired_ptr[p] = 0;
+      port_room[p] = 1;
+      partner_last_due[p] = 0;
+      restart_first_seen[p] = -1;
+    end
+    restart_latency_min = 1 << 30;
+    restart_latency_max = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_pushed[s] = 0;
+      dec_valid[s] = 0;
+      crossing[s] = 0;
+      top_counter[s] = 0;
+      slice_room[s] = 1;
+      slice_ready[s] = 1;
+      done_head[s] = 0;
+      done_size[s] = 0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      update_valid[b] = 0;
+      freed_valid[b] = 0;
+      free_stored[b] = 0;
+      fr_valid[b] = 0;
+    end
+  endtask
+
+  // Registered ready chain: port room, ds_ready, the top's capture of it and
+  // in_ready, each one cycle, all from the state at the start of the cycle.
+  task automatic ready_cycle2();
+    bit ready_next;
+    bit banks_ok;
+    int reserved;
+    int pending;
+    int slot;
+
+    ready_next = 1;
+    for (int s = 0; s < SLICES; s++)
+      ready_next &= slice_ready[s];
+    if (measuring && !ready_next)
+      in_low_slices++;
+
+    banks_ok = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      pending = int'(in_ready);
+      slot = (now + 15) % 16;
+      if (accept_valid[slot] && accept_handle[slot] % BANKS == b)
+        pending++;
+      slot = (now + 14) % 16;
+      if (accept_valid[slot] && accept_handle[slot] % BANKS == b)
+        pending++;
+      for (int age = 3; age <= 4; age++) begin
+        slot = (now + 16 - age) % 16;
+        if (accept_valid[slot] && accept_handle[slot] % BANKS == b && accept_members[slot] == 0)
+          pending++;
+      end
+      reserved = free_stored[b] + int'(fr_valid[b]) + int'(freed_valid[b]) + pending
+                 + int'(update_valid[b] && (!update_set[b] || update_amount[b] == 0));
+      if (reserved > free_depth - 1)
+        banks_ok = 0;
+    end
+    if (!banks_ok) begin
+      ready_next = 0;
+      if (measuring)
+        in_low_banks++;
+    end
+    if (top_fifo - top_size < top_fifo_reserve) begin
+      ready_next = 0;
+      if (measuring)
+        in_low_top++;
+    end
+    in_ready = ready_next;
+
+    for (int s = 0; s < SLICES; s++) begin
+      bit ports_ok;
+      slice_ready[s] = ds_ready[s];
+      ports_ok = 1;
+      for (int q = 0; q < SLICE_PORTS; q++)
+        ports_ok &= port_room[SLICE_PORTS * s + q];
+      ds_ready[s] = ports_ok && slice_room[s];
+      if (measuring && !ds_ready[s])
+        ds_ready_low[s]++;
+      if (measuring && !ports_ok)
+        in_low_port_room++;
+      if (measuring && !slice_room[s])
+        in_low_slice_fifo++;
+      slice_room[s] = slice_fifo - fifo_size[s] >= slice_order_reserve;
+      for (int q = 0; q < SLICE_PORTS; q++) begin
+        int p;
+        p = SLICE_PORTS * s + q;
+        port_room[p] = wr_ptr[p] - ack_ptr[p] <= room_limit;
+      end
+    end
+  endtask
+
+  // count banks: set first, then the queue while the free reserve allows
+  task automatic bank_cycle2();
+    int slot;
+    int handle;
+    int pending;
+    int reserved;
+    bit request;
+
+    slot = (now + 12) % 16;
+    for (int b = 0; b < BANKS; b++) begin
+      queue_start[b] = queue_size[b];
+
+      // reserve for the frees that may still come
+      pending = int'(in_ready);
+      for (int age = 1; age <= 2; age++)
+        if (accept_valid[(now + 16 - age) % 16] && accept_handle[(now + 16 - age) % 16] % BANKS == b)
+          pending++;
+      for (int age = 3; age <= 4; age++)
+        if (accept_valid[(now + 16 - age) % 16] && accept_handle[(now + 16 - age) % 16] % BANKS == b
+            && accept_members[(now + 16 - age) % 16] == 0)
+          pending++;
+      reserved = free_stored[b] + int'(fr_valid[b]) + int'(freed_valid[b]) + pending
+                 + int'(update_valid[b] && (!update_set[b] || update_amount[b] == 0));
+
+      // free output register, the buffer manager takes a handle every cycle
+      if (fr_valid[b]) begin
+        handle = fr_handle[b];
+        if (freed[handle] >= issued[handle]) begin
+          order_errors++;
+          $error("handle %03h freed twice", handle);
+        end
+        freed[handle]++;
+        handle_pool[pool_tail] = handle;
+        pool_tail = (pool_tail + 1) % HANDLES;
+        pool_free++;
+        fr_valid[b] = 0;
+      end
+
+      if (free_stored[b] > 0) begin
+        fr_valid[b] = 1;
+        fr_handle[b] = free_queue[b][0];
+        for (int e = 1; e < free_stored[b]; e++)
+          free_queue[b][e - 1] = free_queue[b][e];
+        free_stored[b]--;
+      end
+      if (freed_valid[b]) begin
+        if (free_stored[b] == free_depth) begin
+          overflows++;
+          $error("bank %0d free queue overflow", b);
+        end else begin
+          free_queue[b][free_stored[b]] = freed_handle[b];
+          free_stored[b]++;
+        end
+      end
+      freed_valid[b] = 0;
+
+      // update stage
+      if (update_valid[b]) begin
+        handle = update_handle[b];
+        if (update_set[b]) begin
+          if (count[handle] != 0)
+            $error("set on a non-zero count, handle %03h", handle);
+          count[handle] = update_amount[b];
+          issued[handle]++;
+          if (count[handle] == 0) begin
+            freed_valid[b] = 1;
+            freed_handle[b] = handle;
+          end
+        end else if (count[handle] < update_amount[b]) begin
+          underflows++;
+          $error("decrement below zero, handle %03h", handle);
+          count[handle] = 0;
+        end else begin
+          count[handle] -= update_amount[b];
+          if (count[handle] == 0) begin
+            freed_valid[b] = 1;
+            freed_handle[b] = handle;
+          end
+        end
+      end
+
+      // request
+      request = 0;
+      if (accept_valid[slot] && accept_handle[slot] % BANKS == b) begin
+        request = 1;
+        update_set[b] = 1;
+        update_handle[b] = accept_handle[slot];
+        update_amount[b] = $countones(accept_members[slot]);
+        if (measuring)
+          bank_sets[b]++;
+      end else if (queue_size[b] > 0) begin
+        if (reserved + 1 > free_depth + 1) begin
+          if (measuring)
+            reserve_stalls++;
+        end else begin
+          request = 1;
+          update_set[b] = 0;
+          update_handle[b] = queue_handle[b][0];
+          update_amount[b] = queue_count[b][0];
+          for (int e = 1; e < queue_size[b]; e++) begin
+            queue_handle[b][e - 1] = queue_handle[b][e];
+            queue_count[b][e - 1] = queue_count[b][e];
+          end
+          queue_size[b]--;
+          if (measuring)
+            bank_decrements[b]++;
+        end
+      end
+      update_valid[b] = request;
+    end
+  endtask
+
+  // top order FIFO: retire in issue order, one decrement of the full count each
+  task automatic top_cycle2();
+    int slot;
+    int entry;
+    int handle;
+    int bank;
+    int total;
+    int need[SLICES];
+    int pushed[BANKS];
+    int retired;
+    bit ok;
+
+    for (int s = 0; s < SLICES; s++)
+      need[s] = 0;
+    for (int b = 0; b < BANKS; b++)
+      pushed[b] = 0;
+    retired = 0;
+    for (int r = 0; r < top_retire_width && r < top_size; r++) begin
+      entry = (top_head + r) % FIFO_CAP;
+      handle = top_handle[entry];
+      bank = handle % BANKS;
+      ok = 1;
+      for (int s = 0; s < SLICES; s++)
+        if (top_slices[entry][s] && top_counter[s] < need[s] + 1)
+          ok = 0;
+      if (!ok)
+        break;
+      if (queue_start[bank] + pushed[bank] >= bank_queue) begin
+        if (measuring)
+          bank_full_stalls++;
+        break;
+      end
+
+      total = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (top_slices[entry][s]) begin
+          need[s]++;
+          if (done_size[s] == 0 || done_handle[s][done_head[s]] != handle) begin
+            order_errors++;
+            $error("slice %0d has not retired handle %03h", s, handle);
+          end else begin
+            total += done_members[s][done_head[s]];
+            done_head[s] = (done_head[s] + 1) % FIFO_CAP;
+            done_size[s]--;
+          end
+        end
+      end
+      if (total != top_count[entry]) begin
+        order_errors++;
+        $error("handle %03h: slices retired %0d members, count %0d", handle, total, top_count[entry]);
+      end
+      queue_handle[bank][queue_size[bank]] = handle;
+      queue_count[bank][queue_size[bank]] = top_count[entry];
+      queue_size[bank]++;
+      pushed[bank]++;
+      retired++;
+    end
+    top_head = (top_head + retired) % FIFO_CAP;
+    top_size -= retired;
+    if (measuring)
+      top_retire_hist[retired]++;
+
+    // counters of retired writes behind the crossing register
+    for (int s = 0; s < SLICES; s++) begin
+      top_counter[s] += crossing[s] - need[s];
+      crossing[s] = dec_valid[s];
+    end
+
+    // push at issue
+    slot = (now + 12) % 16;
+    if (accept_valid[slot] && accept_members[slot] != 0) begin
+      if (top_size == FIFO_CAP)
+        $fatal(1, "top fifo: model capacity exceeded");
+      entry = (top_head + top_size) % FIFO_CAP;
+      top_handle[entry] = accept_handle[slot];
+      top_count[entry] = $countones(accept_members[slot]);
+      top_slices[entry] = 0;
+      for (int s = 0; s < SLICES; s++)
+        if (slice_mask(accept_members[slot], s) != 0)
+          top_slices[entry][s] = 1;
+      top_size++;
+      if (top_size > top_fifo) begin
+        overflows++;
+        $error("top order fifo: %0d entries, depth %0d", top_size, top_fifo);
+      end
+    end
+    if (measuring) begin
+      top_fifo_hist[top_size]++;
+      if (top_size > top_fifo_max)
+        top_fifo_max = top_size;
+      for (int b = 0; b < BANKS; b++) begin
+        queue_hist[b][queue_size[b]]++;
+        if (queue_size[b] > queue_max[b])
+          queue_max[b] = queue_size[b];
+      end
+    end
+  endtask
+
+  // slice retirement unit: up to slice_retire heads a cycle, in order
+  task automatic slice_cycle2(int s);
+    int entry;
+    int mask;
+    int used[SLICE_PORTS];
+    int retired;
+    bit ok;
+
+    for (int q = 0; q < SLICE_PORTS; q++)
+      used[q] = 0;
+    retired = 0;
+    for (int r = 0; r < slice_retire && r < fifo_size[s]; r++) begin
+      entry = (fifo_head[s] + r) % FIFO_CAP;
+      mask = fifo_mask[s][entry];
+      ok = 1;
+      for (int q = 0; q < SLICE_PORTS; q++)
+        if (mask[q] && ack_count[SLICE_PORTS * s + q] < used[q] + 1)
+          ok = 0;
+      if (!ok)
+        break;
+      for (int q = 0; q < SLICE_PORTS; q++) begin
+        int p;
+        p = SLICE_PORTS * s + q;
+        if (mask[q]) begin
+          used[q]++;
+          if (retired_ptr[p] >= ack_ptr[p] || entry_check[p][retired_ptr[p] % TRACK] != fifo_handle[s][entry]) begin
+            order_errors++;
+            $error("slice %0d: port %0d seq %0d is not the order fifo head", s, p, retired_ptr[p]);
+          end
+          retired_ptr[p]++;
+          if (measuring)
+            retirements[p]++;
+        end
+      end
+      if (done_size[s] == FIFO_CAP)
+        $fatal(1, "slice %0d retired list: model capacity exceeded", s);
+      done_handle[s][(done_head[s] + done_size[s]) % FIFO_CAP] = fifo_handle[s][entry];
+      done_members[s][(done_head[s] + done_size[s]) % FIFO_CAP] = $countones(mask);
+      done_size[s]++;
+      retired++;
+    end
+    fifo_head[s] = (fifo_head[s] + retired) % FIFO_CAP;
+    fifo_size[s] -= retired;
+    dec_valid[s] = retired;
+    if (measuring)
+      retire_hist[s][retired]++;
+    for (int q = 0; q < SLICE_PORTS; q++) begin
+      int p;
+      p = SLICE_PORTS * s + q;
+      ack_count[p] += ack_advance[p] - used[q];
+    end
+  endtask
+
+  // slice order fifo takes the member mask at the slice input register
+  task automatic slice_push2(int s);
+    int slot;
+    int mask;
+    slot = (now + 11) % 16;
+    if (accept_valid[slot]) begin
+      mask = slice_mask(accept_members[slot], s);
+      if (mask != 0) begin
+        if (fifo_size[s] == FIFO_CAP)
+          $fatal(1, "slice %0d fifo: model capacity exceeded", s);
+        fifo_mask[s][(fifo_head[s] + fifo_size[s]) % FIFO_CAP] = mask;
+        fifo_handle[s][(fifo_head[s] + fifo_size[s]) % FIFO_CAP] = accept_handle[slot];
+        fifo_size[s]++;
+        slice_pushed[s]++;
+        if (fifo_size[s] > slice_fifo) begin
+          overflows++;
+          $error("slice %0d order fifo: %0d entries, depth %0d", s, fifo_size[s], slice_fifo);
+        end
+      end
+    end
+    if (measuring) begin
+      fifo_hist[s][fifo_size[s]]++;
+      if (fifo_size[s] > fifo_max[s])
+        fifo_max[s] = fifo_size[s];
+    end
+  endtask
+
+  // The retry read is decided turnaround - 2 cycles after the acknowledge
+  // pins, so the resent entry is on the eg_ pins turnaround cycles after them.
+  task automatic schedule_restart(int p, int pin, int seq, bit retry);
+    restart_pending[p] = 1;
+    restart_retry[p] = retry;
+    restart_pin[p] = pin;
+    restart_decide[p] = pin + turnaround - 2;
+    restart_seq[p] = seq;
+  endtask
+
+  // one port of the second architecture for one cycle
+  task automatic port_cycle2(int p);
+    bit ready;
+    bit depart;
+    bit ack_valid;
+    int ack_number;
+    bit ack_retry;
+    int new_ack;
+    int fetch;
+    int slot;
+    int occupancy;
+    bit decide;
+    bit landing;
+    int landing_seq;
+    bit send_read;
+    bit loaded;
+    bit bypass;
+    bit tracing;
+    string line;
+
+    ready = chance(ready_percent * 10);
+    depart = egress_valid[p] && ready;
+    partner_ack(p, ack_valid, ack_number, ack_retry);
+    tracing = measuring && p == trace_port && now - warmup < trace;
+    if (tracing) begin
+      line = $sformatf("trace %0d port %0d: ack pins %s, ack register %s, eg pins %s", now, p,
+                       ack_valid ? $sformatf("%0d%s", ack_number, ack_retry ? " retry" : "") : "-",
+                       ack_reg_valid[p] ? $sformatf("%0d%s", ack_reg_seq[p], ack_reg_retry[p] ? " retry" : "") : "-",
+                       egress_valid[p] ? $sformatf("%0d%s", egress_seq[p], egress_seq[p] >= high_ptr[p] ? " first" : " resent")
+                                       : "-");
+    end
+    if (measuring) begin
+      backlog_hist[wr_ptr[p] - send_ptr[p] < HIST ? wr_ptr[p] - send_ptr[p] : HIST - 1]++;
+      if (egress_valid[p])
+        egress_busy[p]++;
+      else if (written_ptr[p] > send_ptr[p])
+        egress_gap[p]++;
+    end
+
+    // turnaround 2 decides the retry read from the pins
+    if (turnaround == 2 && ack_valid && ack_retry && !restart_pending[p] && in_window(p, ack_number))
+      schedule_restart(p, now, ack_number, 1);
+
+    // acknowledge register
+    new_ack = ack_ptr[p];
+    if (ack_reg_valid[p]) begin
+      if (in_window(p, ack_reg_seq[p])) begin
+        new_ack = ack_reg_seq[p];
+        fetch = send_ptr[p] + prefetch_count[p] + int'(read_in_flight[p]);
+        if (ack_reg_retry[p]) begin
+          if (measuring)
+            retry_requests[p]++;
+          if (turnaround > 2 && !restart_pending[p])
+            schedule_restart(p, now - 1, ack_reg_seq[p], 1);
+        end else if (ack_reg_seq[p] > fetch && !restart_pending[p]) begin
+          schedule_restart(p, now - 1, ack_reg_seq[p], 0);
+          if (measuring)
+            send_restarts++;
+        end
+      end else if (measuring) begin
+        ack_drops[p]++;
+      end
+    end
+
+    // departure
+    if (depart) begin
+      if (egress_seq[p] >= high_ptr[p]) begin
+        first_sent[p][egress_seq[p] % TRACK] = now;
+        if (measuring)
+          first_words[p]++;
+      end
+      if (measuring)
+        egress_words[p]++;
+      partner_receive(p, egress_seq[p], egress_seq[p] >= high_ptr[p]);
+      if (egress_seq[p] + 1 > high_ptr[p])
+        high_ptr[p] = egress_seq[p] + 1;
+      egress_valid[p] = 0;
+    end
+
+    // read port, egress register and prefetch buffer
+    landing = read_in_flight[p];
+    landing_seq = read_seq[p];
+    decide = restart_pending[p] && restart_decide[p] <= now;
+    send_read = 0;
+    loaded = 0;
+    bypass = 0;
+    if (restart_pending[p]) begin
+
+      // From the restart decision on, the old stream stops: the prefetch
+      // buffer and a landing read are dropped and the egress register takes
+      // nothing until the resent entry lands.
+      prefetch_count[p] = 0;
+      send_ptr[p] = restart_seq[p];
+      read_in_flight[p] = decide;
+      read_seq[p] = restart_seq[p];
+      if (decide) begin
+        if (restart_seq[p] >= written_ptr[p]) begin
+          order_errors++;
+          $error("port %0d: restart read of seq %0d before it is written", p, restart_seq[p]);
+        end
+        restart_pending[p] = 0;
+        if (measuring)
+          restart_reads[p]++;
+        if (measuring && restart_retry[p])
+          restarts++;
+        if (restart_retry[p]) begin
+          restart_first_seen[p] = restart_pin[p];
+          restart_first_seq[p] = restart_seq[p];
+        end
+      end
+    end else begin
+      fetch = send_ptr[p] + prefetch_count[p] + int'(landing);
+      if (!egress_valid[p]) begin
+        if (prefetch_count[p] > 0) begin
+          loaded = 1;
+          prefetch_count[p]--;
+        end else if (landing) begin
+          loaded = 1;
+          landing = 0;
+        end else if (issue_valid[p] && issue_seq[p] == send_ptr[p]) begin
+          loaded = 1;
+          bypass = 1;
+        end
+      end
+      if (loaded) begin
+        egress_valid[p] = 1;
+        egress_seq[p] = send_ptr[p];
+        send_ptr[p]++;
+        if (measuring && bypass)
+          bypass_words++;
+      end
+      if (landing) begin
+        if (prefetch_count[p] == prefetch_depth) begin
+          overflows++;
+          $error("port %0d: prefetch buffer overflow", p);
+        end
+        prefetch_count[p]++;
+      end
+      send_read = fetch < written_ptr[p] && prefetch_count[p] < prefetch_depth;
+      read_in_flight[p] = send_read;
+      read_seq[p] = fetch;
+      if (measuring && send_read)
+        send_reads[p]++;
+    end
+
+    // pin to pin turnaround and the egress slots that a retry costs
+    if (loaded && restart_first_seen[p] >= 0 && egress_seq[p] == restart_first_seq[p]) begin
+      if (measuring) begin
+        restart_latency_sum += now + 1 - restart_first_seen[p];
+        if (now + 1 - restart_first_seen[p] < restart_latency_min)
+          restart_latency_min = now + 1 - restart_first_seen[p];
+        if (now + 1 - restart_first_seen[p] > restart_latency_max)
+          restart_latency_max = now + 1 - restart_first_seen[p];
+        retry_cost_sum += now + 1 - first_sent[p][egress_seq[p] % TRACK];
+        retry_cost_count++;
+      end
+      restart_first_seen[p] = -1;
+    end
+
+    if (tracing)
+      $display("%s, read %s, egress next %s, prefetch %0d, backlog %0d", line,
+               read_in_flight[p] ? $sformatf("%0d%s", read_seq[p], decide ? " restart" : "") : "-",
+               loaded ? $sformatf("%0d%s", egress_seq[p], bypass ? " bypass" : "") : "-",
+               prefetch_count[p], wr_ptr[p] - send_ptr[p]);
+
+    ack_advance[p] = new_ack - ack_ptr[p];
+    ack_ptr[p] = new_ack;
+    ack_reg_valid[p] = ack_valid;
+    ack_reg_seq[p] = ack_number;
+    ack_reg_retry[p] = ack_retry;
+
+    // issue register, written to the replay buffer one edge later
+    written_ptr[p] = wr_ptr[p];
+    issue_valid[p] = 0;
+    slot = (now + 11) % 16;
+    if (accept_valid[slot] && accept_members[slot][p]) begin
+      entry_check[p][wr_ptr[p] % TRACK] = accept_handle[slot];
+      entry_index[p][wr_ptr[p] % TRACK] = slice_pushed[p / SLICE_PORTS];
+      issue_valid[p] = 1;
+      issue_seq[p] = wr_ptr[p];
+      wr_ptr[p]++;
+    end
+
+    occupancy = wr_ptr[p] - ack_ptr[p];
+    if (occupancy > REPLAY) begin
+      overflows++;
+      $error("port %0d: replay buffer overflow (%0d entries)", p, occupancy);
+    end
+    if (measuring) begin
+      if (occupancy > outstanding_max[p])
+        outstanding_max[p] = occupancy;
+      occupancy_hist[occupancy]++;
+      unsent_sum += wr_ptr[p] - high_ptr[p];
+      unacked_sum += high_ptr[p] - ack_ptr[p];
+      unretired_sum += ack_ptr[p] - retired_ptr[p];
+    end
+  endtask
+
+  // skew between the ports of a slice, in the slice's writes
+  task automatic skew_cycle2();
+    int progress;
+    int low;
+    int high;
+    int skew;
+    for (int s = 0; s < SLICES; s++) begin
+      low = slice_pushed[s];
+      high = 0;
+      for (int q = 0; q < SLICE_PORTS; q++) begin
+        int p;
+        p = SLICE_PORTS * s + q;
+        progress = ack_ptr[p] < wr_ptr[p] ? entry_index[p][ack_ptr[p] % TRACK] : slice_pushed[s];
+        if (progress < low)
+          low = progress;
+        if (progress > high)
+          high = progress;
+      end
+      skew = high - low;
+      if (skew > skew_max[s])
+        skew_max[s] = skew;
+      skew_hist[skew < HIST ? skew : HIST - 1]++;
+    end
+  endtask
+
+  task automatic cycle2(bit offer);
+    ingress_cycle(offer);
+    ready_cycle2();
+    bank_cycle2();
+    top_cycle2();
+    for (int s = 0; s < SLICES; s++)
+      slice_cycle2(s);
+    for (int p = 0; p < PORTS; p++)
+      port_cycle2(p);
+    for (int s = 0; s < SLICES; s++)
+      slice_push2(s);
+    if (measuring)
+      skew_cycle2();
+    now++;
+  endtask
+
+  task automatic report2();
+    real load;
+    real max_read;
+    real sum_read;
+    longint hist[HIST];
+    longint all_words;
+    longint all_first;
+    longint all_retries;
+    longint all_gaps;
+    int peak;
+
+    $display("mre_perf architecture 2, seed %0d, %0d cycles measured after %0d warm-up", seed, measured_cycles, warmup);
+    $display("sizes: turnaround %0d, prefetch %0d, room limit %0d, slice order fifo %0d (reserve %0d), top order fifo %0d (reserve %0d), bank queue %0d, free queue %0d, retirements a cycle %0d slice %0d top",
+             turnaround, prefetch_depth, room_limit, slice_fifo, slice_order_reserve, top_fifo, top_fifo_reserve,
+             bank_queue, free_depth, slice_retire, top_retire_width);
+    $display("partners: ready %0d%%, acknowledge after %0d to %0d cycles, retry %0d per mille of first transmissions, requested after %0d to %0d cycles%s",
+             ready_percent, ack_min, ack_max, retry_per_mille, retry_min, retry_max,
+             partner_tb ? ", acknowledges in order as in the testbench" : "");
+    $display("FIGURE writes_per_cycle %0.4f", real'(accepted) / measured_cycles);
+    $display("FIGURE in_ready_low_fraction %0.4f", real'(in_ready_low) / measured_cycles);
+    $display("FIGURE in_ready_low_from_slices %0.4f", real'(in_low_slices) / measured_cycles);
+    $display("FIGURE ds_ready_low_from_port_room %0.4f", real'(in_low_port_room) / (measured_cycles * SLICES));
+    $display("FIGURE ds_ready_low_from_slice_fifo %0.4f", real'(in_low_slice_fifo) / (measured_cycles * SLICES));
+    $display("FIGURE in_ready_low_from_top_fifo %0.4f", real'(in_low_top) / measured_cycles);
+    $display("FIGURE in_ready_low_from_banks %0.4f", real'(in_low_banks) / measured_cycles);
+
+    $display("port  egress/cycle  first/cycle  reads/cycle  restart_reads  retries  drops  max_outstanding");
+    max_read = 0;
+    sum_read = 0;
+    all_words = 0;
+    all_first = 0;
+    all_retries = 0;
+    all_gaps = 0;
+    peak = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      load = real'(send_reads[p] + restart_reads[p]) / measured_cycles;
+      $display("%4d  %12.3f  %11.3f  %11.3f  %13.3f  %7d  %5d  %15d",
+               p, real'(egress_words[p]) / measured_cycles, real'(first_words[p]) / measured_cycles, load,
+               real'(restart_reads[p]) / measured_cycles, retry_requests[p], ack_drops[p], outstanding_max[p]);
+      if (load > max_read)
+        max_read = load;
+      sum_read += load;
+      all_words += egress_words[p];
+      all_first += first_words[p];
+      all_retries += retry_requests[p];
+      all_gaps += egress_gap[p];
+      if (outstanding_max[p] > peak)
+        peak = outstanding_max[p];
+    end
+    $display("FIGURE read_port_load_max %0.3f", max_read);
+    $display("FIGURE read_port_load_mean %0.3f", sum_read / PORTS);
+    $display("FIGURE egress_per_cycle_mean %0.3f", real'(all_words) / (measured_cycles * PORTS));
+    $display("FIGURE resent_fraction_of_egress %0.3f", real'(all_words - all_first) / all_words);
+    $display("FIGURE retry_fraction %0.4f", real'(all_retries) / all_first);
+    $display("FIGURE retries_per_egress_word %0.4f", real'(all_retries) / all_words);
+    $display("FIGURE bypass_fraction_of_first %0.3f", real'(bypass_words) / all_first);
+    $display("FIGURE egress_idle_with_backlog %0.4f", real'(all_gaps) / (measured_cycles * PORTS));
+    $display("FIGURE outstanding_max %0d", peak);
+    $display("FIGURE outstanding_p999 %0d", percentile(occupancy_hist, longint'(measured_cycles) * PORTS, 999000));
+    $display("FIGURE mean_entries_unsent %0.2f", real'(unsent_sum) / (measured_cycles * PORTS));
+    $display("FIGURE mean_entries_unacknowledged %0.2f", real'(unacked_sum) / (measured_cycles * PORTS));
+    $display("FIGURE mean_entries_unretired %0.2f", real'(unretired_sum) / (measured_cycles * PORTS));
+    show_distribution("replay_occupancy", occupancy_hist);
+    show_distribution("port_backlog", backlog_hist);
+
+    $display("FIGURE restarts %0d, send restarts %0d", restarts, send_restarts);
+    $display("FIGURE restart_pin_to_pin mean %0.2f, min %0d, max %0d, resent %0d",
+             retry_cost_count == 0 ? 0.0 : real'(restart_latency_sum) / retry_cost_count,
+             restart_latency_min, restart_latency_max, retry_cost_count);
+    $display("FIGURE retry_cost_slots_mean %0.2f", retry_cost_count == 0 ? 0.0 : real'(retry_cost_sum) / retry_cost_count);
+
+    $display("slice  fifo_max  fifo_p99.9  skew_max  ds_ready_low  retire0  retire1  retire2");
+    for (int k = 0; k < HIST; k++)
+      hist[k] = 0;
+    peak = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      $display("%5d  %8d  %10d  %8d  %12.4f  %7.3f  %7.3f  %7.3f", s, fifo_max[s],
+               percentile(fifo_hist[s], measured_cycles, 999000), skew_max[s], real'(ds_ready_low[s]) / measured_cycles,
+               real'(retire_hist[s][0]) / measured_cycles, real'(retire_hist[s][1]) / measured_cycles,
+               real'(retire_hist[s][2]) / measured_cycles);
+      for (int k = 0; k < HIST; k++)
+        hist[k] += fifo_hist[s][k];
+      if (fifo_max[s] > peak)
+        peak = fifo_max[s];
+    end
+    $display("FIGURE slice_fifo_max %0d", peak);
+    $display("FIGURE slice_fifo_p999 %0d", percentile(hist, longint'(measured_cycles) * SLICES, 999000));
+    peak = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (skew_max[s] > peak)
+        peak = skew_max[s];
+    $display("FIGURE skew_max %0d", peak);
+    $display("FIGURE skew_p999 %0d", percentile(skew_hist, longint'(measured_cycles) * SLICES, 999000));
+    $display("FIGURE top_fifo_max %0d", top_fifo_max);
+    $display("FIGURE top_fifo_p999 %0d", percentile(top_fifo_hist, measured_cycles, 999000));
+    $display("FIGURE top_retirements_a_cycle none %0.3f, one %0.3f, two %0.3f", real'(top_retire_hist[0]) / measured_cycles,
+             real'(top_retire_hist[1]) / measured_cycles, real'(top_retire_hist[2]) / measured_cycles);
+
+    $display("bank  queue_max  queue_p99.9  sets/cycle  decrements/cycle  utilization");
+    peak = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      $display("%4d  %9d  %11d  %10.3f  %16.3f  %11.3f", b, queue_max[b], percentile(queue_hist[b], measured_cycles, 999000),
+               real'(bank_sets[b]) / measured_cycles, real'(bank_decrements[b]) / measured_cycles,
+               real'(bank_sets[b] + bank_decrements[b]) / measured_cycles);
+      if (queue_max[b] > peak)
+        peak = queue_max[b];
+    end
+    $display("FIGURE bank_queue_max %0d", peak);
+    $display("FIGURE bank_queue_full_stalls %0d", bank_full_stalls);
+    $display("FIGURE free_reserve_stalls %0d", reserve_stalls);
+  endtask
+
   initial begin
     int unfreed;
     int drained;
@@ -1277,11 +2147,11 @@ module mre_perf;
     now = 0;
     measuring = 0;
     for (int i = 0; i < warmup; i++)
-      cycle(1);
+      step(1);
     measuring = 1;
     for (int i = 0; i < cycles; i++) begin
-      cycle(1);
-      if (trace > 0 && (i + 1) % trace == 0)
+      step(1);
+      if (architecture == 1 && trace > 0 && (i + 1) % trace == 0)
         $display("trace cycle %0d: writes %0d, bank updates %0d, coalescer entries %0d %0d %0d %0d",
                  i + 1, accepted, bank_sets[0] + bank_sets[1] + bank_sets[2] + bank_sets[3]
                  + bank_decrements[0] + bank_decrements[1] + bank_decrements[2] + bank_decrements[3],
@@ -1294,7 +2164,7 @@ module mre_perf;
     drained = 0;
     unfreed = 1;
     while (unfreed != 0 && drained < drain_limit) begin
-      cycle(0);
+      step(0);
       drained++;
       unfreed = 0;
       for (int h = 0; h < HANDLES; h++)
@@ -1302,7 +2172,10 @@ module mre_perf;
           unfreed++;
     end
 
-    report();
+    if (architecture == 2)
+      report2();
+    else
+      report();
     $display("FIGURE drain_cycles %0d", drained);
     $display("FIGURE handles_not_freed %0d", unfreed);
 
@@ -1322,9 +2195,16 @@ module mre_perf;
     real peak;
     peak = 0;
     for (int p = 0; p < PORTS; p++)
-      if (real'(send_reads[p] + retire_reads[p]) / cycles > peak)
-        peak = real'(send_reads[p] + retire_reads[p]) / cycles;
+      if (real'(send_reads[p] + retire_reads[p] + restart_reads[p]) / cycles > peak)
+        peak = real'(send_reads[p] + retire_reads[p] + restart_reads[p]) / cycles;
     return peak;
   endfunction
+
+  task automatic step(bit offer);
+    if (architecture == 2)
+      cycle2(offer);
+    else
+      cycle(offer);
+  endtask
 
 endmodule
