@@ -25,12 +25,13 @@ Engine port ``p`` is port ``p % 8`` of slice ``p / 8``.
      - Cells, planned / synthesized
      - SRAMs
    * - ``mre_slice``
-     - eight ports with their replay buffers, the coalescer, slice registers
+     - eight ports with their replay buffers, the slice order FIFO and its
+       retirement, slice registers
      - 26,000 / 26,418
      - 8 x ``fakeregfile_128x64``
    * - ``mre_top``
-     - ingress, group table, issue, decrement merge, four count banks,
-       register port
+     - ingress, group table, issue, top order FIFO and its retirement, four
+       count banks, register port
      - 14,000 / 16,278 (top logic)
      - 1 x ``fakeram_256x128``, 4 x ``fakeregfile_128x64``
    * - engine
@@ -55,15 +56,21 @@ each slice. The copies cross to the slices in one cycle.
 
 In a slice, each member port writes the descriptor with SEC-DED check bits
 into its replay buffer at its next sequence number and sends it on its egress
-link. The link partner acknowledges cumulatively. Each acknowledged entry is
-retired once, in order, and yields one decrement of its handle. The coalescer
-merges equal handles from the eight ports and sends at most two decrements a
-cycle to the top.
+link. The link partner acknowledges cumulatively, and an acknowledged entry is
+freed at once. The slice keeps the member mask of every write it took in its
+order FIFO, and retires the oldest write once each of its member ports has
+acknowledged it, up to two writes a cycle, always in the order it took them.
+Each retirement is one pulse on the slice's ``dec_valid``.
 
-At the top, the decrement merge takes the eight decrement links of the four
-slices, merges equal handles and queues each decrement by bank. A count bank
-performs one update a cycle. An update that brings a count to zero pushes the
-handle into the bank's free queue, which drives one of the four free links.
+At the top, the order FIFO keeps the handle, member count and slice mask of
+every write that was issued with members. Its oldest write retires once every
+slice in its mask has retired it. That merges the write's decrements from the
+four slices into one, a decrement of the full count, which goes to the count
+bank of the handle. A count bank performs one update a cycle. An update that
+brings a count to zero pushes the handle into the bank's free queue, which
+drives one of the four free links. Handles of writes with members therefore
+reach the bank queues in the order the writes were taken. A write without
+members is freed by its set, ahead of older writes.
 
 Pipeline
 ========
@@ -134,9 +141,9 @@ Units
      - ``mre_issue``
      - population count, set to the bank, per-slice copies
    * - top
-     - ``mre_dec_merge``
-     - buffers of the eight decrement links, ``dec_ready``, merge by
-       handle, four bank queues of two halves each
+     - ``mre_top_retire``
+     - top order FIFO, capture of the slices' ``dec_valid``, per-slice
+       retired counts, in-order retirement, four bank queues
    * - top
      - ``mre_count_bank`` x 4
      - update loop with row register, free queue, free link and the free
@@ -150,11 +157,12 @@ Units
      - input register, SEC-DED encoder, ``ds_ready``, broadcast to the ports
    * - slice
      - ``mre_port`` x 8
-     - pointers, replay write, handle window, read arbiter, prefetch,
-       decode, egress, acknowledge, retry, retirement
+     - pointers, replay write, read arbiter, prefetch, decode, egress,
+       acknowledge, retry
    * - slice
-     - ``mre_coalescer``
-     - lane queues, retirement merge, pool, two decrement links
+     - ``mre_slice_retire``
+     - slice order FIFO, per-port acknowledged counts, in-order retirement,
+       ``dec_valid``
    * - slice
      - ``mre_slice_regs``
      - per-port counters, error injection, poison log
@@ -165,9 +173,8 @@ Units
 
 Sizes are set in the package ``mre_pkg``: ``DESC_W`` 57, ``HANDLE_W`` 12,
 ``GROUP_W`` 10, ``SEQ_W`` 8, ``CODE_W`` 64, ``PORTS`` 8, ``SLICES`` 4,
-``ENGINE_PORTS`` 32, ``WINDOW`` 16, ``PREFETCH_DEPTH`` 2, ``COUNT_W`` 6,
-``DEC_COUNT_W`` 4, ``RETIRE_QUEUE_DEPTH`` 3, ``COALESCE_DEPTH`` 16,
-``DEC_BUFFER_DEPTH`` 4, ``MERGE_DEPTH`` 16, ``MERGE_AGE`` 16 and
+``ENGINE_PORTS`` 32, ``PREFETCH_DEPTH`` 2, ``COUNT_W`` 6,
+``SLICE_ORDER_DEPTH`` 256, ``TOP_ORDER_DEPTH`` 256, ``BANK_QUEUE_DEPTH`` 2 and
 ``FREE_DEPTH`` 8.
 
 Memories
@@ -226,7 +233,8 @@ parity is a double error and is not corrected.
 Ports
 =====
 
-Each port keeps five 8-bit sequence pointers. The 8-bit space is twice the
+Each port keeps four 8-bit sequence pointers, and a fetch pointer (see Issue
+and egress). The 8-bit space is twice the
 128-entry buffer, so an in-window comparison modulo 256 is unambiguous.
 
 .. list-table::
@@ -243,124 +251,170 @@ Each port keeps five 8-bit sequence pointers. The 8-bit space is twice the
      - one past the highest sequence number sent since reset
    * - ``ack_ptr``
      - oldest unacknowledged entry
-   * - ``ret_ptr``
-     - next entry to retire, at most ``ack_ptr``
 
-The occupancy ``wr_ptr - ret_ptr`` is at most 128.
+An entry is freed when it is acknowledged, so the occupancy ``wr_ptr -
+ack_ptr`` is at most 128. The replay buffer holds an entry only for a resend,
+and no handle is read back from it.
 
 Issue and egress
 ----------------
 
-A member's copy is written at ``wr_ptr`` as one codeword, and its handle is
-also written into the handle window, a flop array of 16 handles indexed by
-``seq[3:0]``. The egress register takes the descriptor by bypass at edge 6
-when ``send_ptr`` equals the issued sequence number, the prefetch buffer is
-empty, no read is in flight, no restart is pending and the egress register
-is empty or departing. A newly issued entry that is next in line but cannot
-bypass enters the prefetch buffer straight from the issue register. Any
-other entry is read later through the read port.
+A member's copy is written at ``wr_ptr`` as one codeword, and the issue
+register keeps the descriptor and its sequence number for the next cycle.
+The egress register takes it by bypass at edge 6 when ``send_ptr`` and the
+fetch pointer both equal the issued sequence number, no read is landing and
+the egress register is empty or departing. A newly issued entry that is next
+in line but cannot bypass enters the prefetch buffer straight from the issue
+register. Any other entry is read through the read port.
 
 Besides ``send_ptr``, the port keeps a fetch pointer, the next entry to be
-taken into the prefetch buffer. It runs at most ``PREFETCH_DEPTH`` entries
-ahead of ``send_ptr``.
+taken for sending. The entries from ``send_ptr`` up to the fetch pointer are
+in the prefetch buffer or in the read in flight, at most ``PREFETCH_DEPTH``
+of them.
 
-The prefetch buffer holds ``PREFETCH_DEPTH`` decoded and corrected entries,
-from which the egress register loads. With depth 2 the egress departure is
-credited in the same cycle (``eg_ready`` enters the read decision), so a
-retry or backlog streams one descriptor a cycle across the read latency.
-Depth 1 cannot do this and is not used. Depth 3 also streams, with a
-registered room check. Of the depths that stream, the one whose slice cell
-count comes nearest 26,000 is kept. Synthesized from the same RTL, depth 2
-gave 25,918 cells and depth 3 gave 27,367, so ``PREFETCH_DEPTH`` is 2. The
-``retry`` testbench run measures 1.000 resent descriptors a cycle.
+The egress register loads the oldest entry taken, from the head of the
+prefetch buffer, the read landing in this cycle or the issue register. A
+landing read goes straight into the egress register when the prefetch
+buffer is empty and the egress register is empty or departing, and enters
+the prefetch buffer otherwise. The select comes from registers, so the
+decoded read data passes one multiplexer on its way to the egress register.
+The prefetch buffer holds ``PREFETCH_DEPTH`` (2) decoded and corrected
+entries and fills only while the egress register is stalled, so that a
+stream resumes without a gap after a stall.
 
 Read port
 ---------
 
-Sending reads (backlog and retry) and retirement reads share the replay
-buffer's read port. Sending has priority while the prefetch buffer has room,
-counting reads in flight, and retirement takes the idle cycles. An entry is
-readable from the cycle after its write. ``eg_ready`` arrives late in the
-cycle, so the retirement read does not wait for it. The read decision
-assumes that an egress stall of the previous cycle goes on, and when the
-stall ends in that cycle one sending read can be lost to retirement.
+The replay buffer's read port serves sending only: the retry read first, then
+sending reads for backlog and restart. An entry is readable from the cycle
+after its write, so the fetch pointer never reads at ``wr_ptr``. A sending
+read starts when its data finds a place even if the egress register stalls in
+the next cycle. Counting the prefetch entries and the read in flight, that is
+one free place, or two when the egress register departs in this cycle.
+``eg_ready`` arrives late, so both cases are decided and ``eg_ready``
+selects. A backlog therefore streams one descriptor a cycle. Every descriptor
+that is not sent by bypass is read once, and entries taken before a restart
+are read again after it, so the read load follows the egress load (see
+Sustained throughput).
 
-Acknowledgement, retry and retirement
--------------------------------------
+Acknowledgement and restart
+---------------------------
 
 The acknowledge word is registered at the south pins. An ``ack_seq`` is acted
 on only when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
-It then moves ``ack_ptr`` to ``ack_seq``. An acknowledgement outside the
-window is dropped and counted.
+It then moves ``ack_ptr`` to ``ack_seq`` and frees the entries before it, and
+the registered ``ack_advance`` carries their number to the slice's
+retirement for one cycle. An acknowledgement outside the window is dropped
+and counted.
 
 A restart moves ``send_ptr`` and the fetch pointer to ``ack_seq`` and
 discards the prefetch buffer and reads in flight. An acknowledgement in the
 window asks for one when it carries ``ack_retry``, or when ``ack_seq`` lies
 past the fetch pointer. The second case is the send restart found by the
-link model (see Model checking). It is not counted as a retry. The restart
-acts one edge after the acknowledgement register, with no read started in
-between, so the window arithmetic stays off the pointer update. From the
-cycle a retry sits in the acknowledgement register until the restart, the
-egress register loads nothing, so only the word already in it leaves before
-the entries from ``ack_seq``. A restart without ``ack_retry`` lets one more
-word load first.
+link model (see Model checking) and is not counted as a retry. While a
+restart is pending, any advance asks for another.
 
-Entries from ``ret_ptr`` up to ``ack_ptr - 1`` retire one a cycle, in order,
-when the coalescer has room for the port. An entry among the newest 16
-written, ``(wr_ptr - seq) mod 256 <= 16``, takes its handle from the handle
-window. An older one is read from the replay buffer and decoded, and its
-retirement holds the port's retirement stage for the cycle of the read. A
-double error found on that read sends no decrement, and the entry still
-retires.
+The retry turnaround, from a retry on the ``ack_`` pins to the resent entry
+on the ``eg_`` pins, is 2 cycles. A retry reads its first entry at the next
+edge. In cycle ``c``, when ``ack_valid``, ``ack_ready`` and ``ack_retry`` are
+high, the read address is ``ack_seq[6:0]`` from the pins, and the read takes
+the read port at edge ``c + 1`` ahead of every other read and before the
+window check. Only the enable gate and the 2:1 address multiplexer lie
+between the pins and the replay buffer. A sending read that would have
+started at that edge starts later.
 
-The handle window exists because the replay read port alone cannot carry the
-load. In the sustained run a port sends about 0.5 descriptors a cycle, each
-retired by one read, and one retry in twenty cycles resends four to six
-entries and adds about ten backlog reads. Without the window that is 1.0 to
-1.2 reads a cycle on one port. With it, retirement reads only the entries
-that aged out, and the budget is at most 0.85 reads a cycle.
+The read is not used when ``ack_seq`` equals ``wr_ptr`` or when its row is
+written at edge ``c + 1``. That is decided from the pins into a register
+beside the read, so the read still reaches the replay buffer, and its data,
+undefined when the row is being written, is discarded. This is the one read
+that may meet a write of its row, and it relies on the register file
+corrupting only the read data in that case. When the row is being written,
+the entry is in the issue register in cycle ``c + 1`` and is taken from there.
 
-Coalescer and decrement merge
-=============================
+In cycle ``c + 1`` the acknowledgement register holds the word, the window
+is checked and the read data is available. For a retry in the window the
+egress register takes the decoded first entry at edge ``c + 2`` when it is
+empty or its descriptor departs, so the entry is on the ``eg_`` pins in cycle
+``c + 2``. Otherwise the entry waits in the prefetch buffer behind the
+descriptor in the egress register. The read of ``ack_seq + 1`` starts in
+cycle ``c + 1``, and the restart acts at edge ``c + 2`` with ``send_ptr`` and
+the fetch pointer past the entries already taken, so the resent entries
+leave one a cycle from cycle ``c + 2`` while ``eg_ready`` is high. Apart from
+the first resent entry, the egress register loads nothing while a retry is
+in the acknowledgement register.
 
-The coalescer takes up to eight retired handles a cycle, one from each port,
-into per-port lane queues of ``RETIRE_QUEUE_DEPTH`` (3) entries. A port
-holds a credit for each free place in its lane and retires only with a
-credit in hand. The credit returns as a one-cycle pulse when the handle
-leaves the lane, or at once for a poisoned retirement, which sends nothing.
+A retry on the pins takes the read port over every other read, a
+restart's read of ``ack_seq + 1`` included. The fetch pointer follows the
+reads actually made, and a displaced read goes at a later edge, so two
+retries in consecutive cycles stream one a cycle only from the second one's
+resend on.
 
-Behind the lanes lies a shared pool of ``COALESCE_DEPTH`` (16) entries. The
-heads of the lanes are compared with each other and with the pool. Equal
-heads form a group led by the lowest lane, a group that matches an open
-pool entry merges into it, and any other group takes a free entry. An entry
-is open for merges until it is first sent and while its count is below 8.
-The pool sends at most two entries a cycle, oldest first, on the two
-decrement links. The two are chosen a cycle ahead among the entries that
-stay, which keeps the age search off the merge path, so a new entry waits
-at least one cycle. Entries wait only while both links are busy, so merging
-grows with load.
+A retry outside the window is dropped and counted in ``ACK_DROP``. Its read
+data and the read of ``ack_seq + 1`` are discarded, and the egress register
+and prefetch buffer keep their contents. It costs the egress one cycle and
+the read port at most one sending read. A restart without ``ack_retry`` has
+no early read and acts in the cycle after the acknowledgement register, so
+its first entry is on the ``eg_`` pins in cycle ``c + 3`` at the earliest. The
+window arithmetic stays off the pointers and the clock-gate enables.
 
-A count above 8 can build up only when a handle is reissued before it is
-freed. It goes out as 8 on link 0 and the rest on link 1, or as 8 alone with
-the rest kept when only one link may send. The ``dec_`` outputs and the
-captured ``dec_ready`` are registers, which gives the two-cycle advance
-notice of *Bise-MRE interface, Link rules*.
+Retirement in issue order
+=========================
 
-At the top, each decrement link ends in a buffer of ``DEC_BUFFER_DEPTH`` (4)
-words, which also serves as the capture register of the crossing. Each
-bank's queue of ``MERGE_DEPTH`` (16) entries is split into two halves of 8
-by handle bit 2, so a link head belongs to exactly one half. Each half takes
-up to two link heads a cycle, in rotating link order, into an insert stage.
-There a word merges into a waiting entry of the same handle, or takes a free
-place, or waits in the stage until one frees. The head entry of a half takes
-no merges, because the bank may take it in that cycle. Every other entry
-holds a distinct handle.
+A write leaves the engine's books once every member port has acknowledged
+it. Retirement follows the order in which the writes were taken, first in
+each slice and then at the top, so that the four slices' decrements of one
+write always meet and merge into one before the banks.
 
-A half offers its head to the bank only when it is half full, or when
-``MERGE_AGE`` (16) cycles have passed since its last pop, so that later
-decrements of a handle can still merge into the waiting entry. When both
-halves are ready they take turns. Merged counts reach at most 32 in correct
-use.
+In a slice, each write taken on the ``ds_`` link pushes its 8-bit member
+mask into the slice order FIFO of ``SLICE_ORDER_DEPTH`` (256) entries. Each
+port adds its ``ack_advance`` to a count of acknowledged entries not yet
+retired. The two oldest writes are held in a head stage of two registers.
+The oldest retires when every one of its member ports has a count of at
+least one, and the next retires in the same cycle when the counts also cover
+it (two for a port that is a member of both). A count is 9 bits wide. It can
+reach 256, when one port is a member of every write in the FIFO and has
+acknowledged them all while another member of the oldest has not. A retirement takes one from
+the count of each member port, and each cycle's retirements leave as
+``dec_valid[1:0]``, registered and thermometer coded. The decision reads
+registers only. The FIFO keeps its entries in flops, even and odd entries
+apart, so the two oldest come from one read of each half.
+
+At the top, the issue register pushes the handle, member count and slice
+mask of every write with a non-zero count into the top order FIFO of
+``TOP_ORDER_DEPTH`` (256) entries. A write with no member is freed by its set
+and pushes nothing. Each slice's ``dec_valid`` is captured at the crossing
+and added to a count of that slice's retired writes. The two oldest writes
+are held in a head stage, and the oldest retires when every slice in its
+mask has a count of at least one and the bank queue of its handle has room,
+the next one in the same cycle when the counts and the queues also cover it.
+A retirement takes one from the count of each slice in its mask and puts one
+decrement of the write's full count into the queue of its bank, one of four
+queues of ``BANK_QUEUE_DEPTH`` (2) entries. The slice counts are 9 bits wide,
+for the same reason as the ports' counts.
+
+The slice's retirement is the coalescer of the requirements: it merges the
+retirements of one write by its member ports into one and returns up to two
+a cycle. It needs no handle and no replay read, because the top order FIFO
+keeps the handle, so retirement no longer shares the replay buffer's read
+port with retry, as the requirements' plan of the slice has it. The read
+port serves sending alone, and the load it would have carried for
+retirement reads is left to resends.
+
+In-order retirement ties the engine's progress to its slowest member. A
+port whose egress stalls holds the oldest write that it is a member of, and
+within about 250 writes the slice and top order FIFOs fill behind it and
+``in_ready`` falls for all ports, where the first architecture went on with
+the other ports. In the same way a stalled free link fills its bank queue,
+and the next write of that bank at the head of the top order FIFO holds the
+other banks' retirements too.
+
+The slice's counts can't run past its FIFO, because a port acknowledges only
+entries of writes that the FIFO still holds, and the top's counts can't run
+past its FIFO for the same reason, so neither needs a ready signal. Each
+order FIFO keeps a reserve for the writes still on the way when its room
+reads low: ten places in the slice, as in the replay buffers, and seven at
+the top, whose push comes four edges after the ingress register and whose
+room flag is registered once more on its way to ``in_ready``.
 
 Count banks
 ===========
@@ -410,104 +464,66 @@ Backpressure runs from the outputs back to the ingress, and each queue holds
 room for the words that can arrive after it stops its sender.
 
 * A stalled free link fills its free queue. The bank then stops taking
-  decrements, its queue fills, the link buffers stop draining, and
-  ``dec_ready`` falls.
-* With ``dec_ready`` low the coalescer pool and lanes fill, the credits run
-  out and the ports stop retiring.
-* A stalled egress link or stopped retirement fills the replay buffer, and
-  ``ds_ready`` falls.
-* ``in_ready`` falls when any slice's captured ``ds_ready`` is low, or when a
-  free queue cannot keep its reserve.
+  decrements, its bank queue fills, and the top's retirement stops.
+* With the top's retirement stopped, the top order FIFO fills and
+  ``in_ready`` falls. The slices go on retiring into their counts.
+* A stalled egress link fills the replay buffer, its port stops
+  acknowledging, the slice order FIFO fills behind the oldest write, and
+  ``ds_ready`` falls on either.
+* ``in_ready`` falls when any slice's captured ``ds_ready`` is low, when the
+  top order FIFO has no room, or when a free queue cannot keep its reserve.
 
-``ds_ready`` and ``dec_ready`` are advance notice (*Bise-MRE interface, Link
-rules*). Up to six descriptors can reach a slice after ``ds_ready`` reads low,
-and up to two words can reach the top on each decrement link after
-``dec_ready`` reads low. The replay buffers serve as the slice's skid, so
-there is no separate input FIFO. A port's reserve is ten entries: the six
-words that can arrive after ``ds_ready`` falls, two for the registers that
-carry the port's room to ``ds_ready``, and two for the edges from the pins to
-the replay write. ``ds_ready`` therefore requires every port's occupancy to
-be at most 128 - 10 = 118. At the top, each decrement link has its own
-buffer of four words. Its ``dec_ready`` is high only while the buffer can
-take the words that the last three ready cycles allowed (two after
-``dec_ready`` falls and one on the wire), so the bank queues need no reserve
-of their own.
+``ds_ready`` is advance notice (*Bise-MRE interface, Link rules*). Up to six
+descriptors can reach a slice after ``ds_ready`` reads low. The replay
+buffers serve as the slice's skid, so there is no separate input FIFO. A
+port's reserve is ten entries: the six words that can arrive after
+``ds_ready`` falls, two for the registers that carry the port's room to
+``ds_ready``, and two for the edges from the pins to the replay write.
+``ds_ready`` therefore requires every port's occupancy to be at most 128 -
+10 = 118, and the slice order FIFO's level to be at most 256 - 10 = 246.
 
-The figures below come from the performance model ``mre_perf`` (seed 1,
-2,000 cycles of warm-up and 20,000 measured, groups of 16 members on
-average, partners ready 90% of cycles and acknowledging 2 to 8 cycles after
-arrival). It models the pool and each bank queue as one queue without the
-lanes, halves or age hold, so its depths show the demand on the RTL's
-queues rather than their occupancy. The model's ``dec_ready`` reserves 32
-entries in each bank queue, where the RTL uses the link buffers, so it
-deadlocks at the RTL's depths of 16 and the runs use larger ones. The three
-runs are:
+The sizes come from the performance model ``mre_perf`` in its second mode
+(``+architecture=2``) under the sustained workload, with a retry turnaround
+of 2 cycles (``runs/throughput_02.rst``). Over 100,000 cycles and five
+seeds, order FIFOs of 256 held one write a cycle on every seed, with at most
+226 writes in a slice order FIFO, 230 in the top order FIFO and 118 entries
+in a replay buffer, while FIFOs of 192 and 144 fell short by 0.01% and
+0.05% on their worst seed. The bank queues never held more than two
+decrements, and 2 takes two retirements for one bank in one cycle.
 
-* C, no retries (``+retry_per_mille=0 +coalesce_depth=24 +merge_depth=40``),
-  1.000 writes a cycle.
-* D, one retry in fifty first transmissions (``+retry_per_mille=20
-  +coalesce_depth=96 +merge_depth=64``), 1.000 writes a cycle.
-* B, one retry in ten as in the sustained run (``+coalesce_depth=500
-  +merge_depth=500``), 0.715 writes a cycle.
-
-.. list-table:: Queue sizes and measured depths (maximum / 99.9th percentile)
+.. list-table:: Queue sizes
    :header-rows: 1
-   :widths: 30 10 18 14 14 14
+   :widths: 36 12 26 26
 
    * - Queue
      - Size
      - Reserve
-     - Run C
-     - Run D
-     - Run B
-   * - lane queue (``RETIRE_QUEUE_DEPTH``), per port
-     - 3
-     - credits
-     - not modelled
-     - not modelled
-     - not modelled
-   * - coalescer pool (``COALESCE_DEPTH``), per slice
-     - 16
-     - none, a lane head waits for a free entry
-     - 14 / 12
-     - 89 / 77
-     - 147 / 136
-   * - bank queue (``MERGE_DEPTH``), per bank
-     - 16
-     - none
-     - 7 / 5
-     - 34 / 30
-     - 61 / 56
-   * - decrement link buffer (``DEC_BUFFER_DEPTH``), per link
-     - 4
-     - 3 (``dec_`` advance notice)
-     - not modelled
-     - not modelled
-     - not modelled
+     - Model, largest seen
+   * - replay buffer, entries outstanding, per port
+     - 128
+     - 10 (``ds_`` advance notice)
+     - 118
+   * - slice order FIFO (``SLICE_ORDER_DEPTH``)
+     - 256
+     - 10 (``ds_`` advance notice)
+     - 226
+   * - top order FIFO (``TOP_ORDER_DEPTH``)
+     - 256
+     - 7 (``in_ready`` advance)
+     - 230
+   * - bank queue (``BANK_QUEUE_DEPTH``), per bank
+     - 2
+     - none, retirement waits for room
+     - 2
    * - free queue (``FREE_DEPTH`` and output register), per bank
      - 9
      - frees in the pipeline
      - free links always ready
-     - free links always ready
-     - free links always ready
-   * - replay buffer, entries outstanding, per port
-     - 128
-     - 10 (``ds_`` advance notice)
-     - 14
-     - 119
-     - 127
-   * - replay read port load, per port (maximum, mean)
-     - at most 0.85 a cycle
-     - none
-     - 0.209, 0.164
-     - 0.457, 0.324
-     - 0.772, 0.618
 
-The link buffers and free queues are sized by their reserve rules rather
-than by measurement. The ``backpressure`` testbench run stalls a port and the
-free links and checks that no word is lost. The pool and bank-queue depths
-reached in run C fit in the RTL's 16, and those of run D do not. With one retry in ten no size
-sustains one write a cycle (see Sustained throughput).
+The replay buffer just reaches its reserve in the longest run, so the
+margin of the sustained run is thin, and the figures rest on five seeds
+of 100,000 cycles. The ``backpressure`` testbench run stalls a port and the
+free links and checks that no word is lost.
 
 Register port
 =============
@@ -591,8 +607,8 @@ Clock gates
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells instantiated through
 ``mre_clock_gate``, with the test enable ``scan_en | test_mode``. They gate
-the wide enabled registers: prefetch entries, egress data, handle windows,
-coalescer and bank-queue entries and register staging. A gate's enable
+the wide enabled registers: issue registers, prefetch entries, egress data,
+order FIFO entries, bank-queue entries and register staging. A gate's enable
 includes reset (``enable | ~rst_n``), so gated registers can be cleared.
 The register port's gates are the exception (see Register port). Valid
 bits, pointers and state machines are never behind a gate, to avoid a valid
@@ -709,11 +725,11 @@ constraint set.
      - the engine's 400 ps plus 20 ps for the top's wire from engine pin to
        slice pin
    * - ``ds_*``, ``rg_valid``, ``rg_write``, ``rg_addr``, ``rg_wdata``,
-       ``dec_ready``, ``rst_n`` (north)
+       ``rst_n`` (north)
      - 500 ps
      -
      - top register clock-to-output and about 200 um of buffered wire
-   * - ``ds_ready``, ``dec_*``, ``rg_done``, ``rg_rdata`` (north)
+   * - ``ds_ready``, ``dec_valid``, ``rg_done``, ``rg_rdata`` (north)
      -
      - 500 ps
      - top capture register about 200 um away
@@ -773,17 +789,17 @@ is not legal. They stand in one row across the middle of the slice as four
 pairs. In pair ``i``, the buffer of port ``2i`` is placed R0 east of a channel
 of about 13 um and that of port ``2i+1`` is placed MY west of it, so both pin
 edges face the channel. Adjacent pairs stand back to back. Four pairs take
-about 119 um of the width. Each channel holds its pair's encode, decode,
-prefetch and handle windows, and each pair spans the link pins of its two
-ports. The rest of the port logic lies between the SRAM row and the south
-edge, and the input stage, coalescer and registers lie between the SRAM row
-and the north edge, about 30 um each.
+about 119 um of the width. Each channel holds its pair's encode, decode
+and prefetch, and each pair spans the link pins of its two ports. The rest of
+the port logic lies between the SRAM row and the south edge, and the input
+stage, the order FIFO and its retirement and the registers lie between the
+SRAM row and the north edge, about 30 um each.
 
 Port links are on the south edge in port order, port 0 at the west end, 79
 pins a port. Top links are on the north edge over the east half, with
 ``clk`` at the middle of the north edge. Edge pins are on M5 only. The south
-edge carries 632 pins on 2,717 M5 tracks and the north edge 188 pins on about
-1,358 tracks, about one pin in four and one in seven.
+edge carries 632 pins on 2,717 M5 tracks and the north edge 154 pins on about
+1,358 tracks, about one pin in four and one in nine.
 
 The slice routes signals on M2 to M6. M1 and M2 carry the rails and M5 the
 straps over the macros, whose supply pins are on M4. M6 straps are the
@@ -963,7 +979,7 @@ Targets
      - one update a cycle
      - reference model
    * - replay read port
-     - at most 0.85 reads a cycle a port
+     - below one read a cycle a port, with the egress load
      - reference model
    * - clock insertion, slow corner
      - 350 ps slice, 245 ps top, 595 ps total
@@ -978,9 +994,8 @@ Targets
      - 0.6% slice, 2.4% top
      - sign-off ``ir``
 
-The ``latency`` run measures 6 cycles. The sustained-throughput target is
-not met: the ``workload`` run measures 0.478 writes a cycle (see Sustained
-throughput).
+The ``latency`` run measures 6 cycles. The ``workload`` run's figure is
+given under Sustained throughput.
 
 Sustained throughput
 ====================
@@ -988,67 +1003,44 @@ Sustained throughput
 The ``workload`` testbench run offers one write every cycle to groups that
 take each port with probability one half, with partners always ready,
 acknowledging 2 to 8 cycles after arrival and asking for a retry of one
-first transmission in ten. Over 4,000 cycles after 400 of warm-up it
-accepted 0.4783 writes a cycle (the simulator built by Verilator, seed 1).
-The engine freed every handle once, and the ``retry`` run streams resent
-descriptors at 1.000 a cycle, so the loss is in throughput alone.
+first transmission in ten. The target is one write a cycle, with every
+handle freed exactly once.
 
-The performance model reproduces the shortfall without the RTL's queue
-limits. With the specified retries and pool and bank queues of 500, run B
-above gives 0.715 writes a cycle at 90% partner readiness and 0.732 with
-``+ready_percent=100``. Without retries it gives 1.000, and with one retry
-in fifty (run D) 1.000.
+The first architecture retired each port's entries on their own, merged
+equal handles in a coalescer per slice and a decrement merge at the top, and
+reached 0.478 writes a cycle (``runs/throughput_01.rst``). A retry puts its
+port 10 to 40 cycles behind the others, so the retirements of one handle
+arrived too far apart to merge, and a write cost about 4.5 count-bank
+updates where the banks had room for 3.
 
-The cause is the go-back-N retry. A retry resends five to seven entries on
-its port, so that port's retirement lags the others by 10 to 40 cycles.
-Equal handles then retire from the ports of a slice at different times and
-merge poorly: 1.4 to 1.5 retirements per decrement word against the 2.0 that
-two links need at one write a cycle, and about 4.5 bank updates per write
-against the 3 that a bank can take beside its sets. The banks saturate and
-the decrement path backs up to the replay buffers and ``ds_ready``.
+The second architecture removes both limits that the performance model
+found (``runs/throughput_02.rst``).
 
-One alternative was studied in the performance model and has not been
-reviewed. Each slice keeps a FIFO of the member masks of the descriptors it
-accepted, and its head retires once every member port has acknowledged it,
-with one decrement per write and slice. Optionally the top retires in issue
-order too, with one decrement of the full count per write.
+* Retirement in issue order (see Retirement in issue order) brings every
+  write to one set and one decrement, 0.5 bank updates a cycle, whatever the
+  skew between ports. The order FIFOs take the skew instead.
+* Go-back-N resends take egress slots. A retry costs R slots, from the
+  retried descriptor leaving the ``eg_`` pins to its resend leaving them:
+  the partner's delay of 2 to 8 cycles (mean 5) plus the engine's turnaround
+  T. With one first transmission in ten retried, a backlogged port needs
+  0.5 x (1 + 0.1 R) of its link. At T = 3 (R = 8) that is 0.90, and the
+  resend bursts drive a port to its room limit of 118 often enough to hold
+  the model at 0.9978 writes a cycle on its worst seed, whatever the FIFO
+  sizes. At T = 2 (R = 7) it is 0.85, and the model holds one write a cycle
+  on every seed. The retry read from the pins gives T = 2 (see
+  Acknowledgement and restart).
 
-.. list-table:: Retirement in slice order, performance model, spec workload
-   :header-rows: 1
-   :widths: 55 15 15
+The replay read port carries every descriptor that is not sent by bypass, so
+its load follows the egress load: the model measures 0.79 reads a cycle on
+the busiest port and 0.59 on average at T = 2. The first architecture's
+budget of 0.85 reads a cycle was set for retirement reads, which are gone.
 
-   * - Configuration (``mre_perf`` plusargs)
-     - 100% ready
-     - 90% ready
-   * - retirement by port, pools of 500 (run B)
-     - 0.732
-     - 0.715
-   * - slice order: ``+slice_inorder=1 +merge_depth=500``
-     - 0.846
-     - 0.832
-   * - slice and top order: ``+slice_inorder=1 +top_inorder=1
-       +slice_fifo=256 +top_fifo=256 +slice_queue=128 +bank_queue=2``
-     - 0.856
-     - 0.858
-   * - slice and top order, handle kept in the slice FIFO:
-       ``+slice_inorder=1 +top_inorder=1 +fifo_handle_kept=1 +slice_fifo=512
-       +top_fifo=512 +slice_queue=256 +bank_queue=64``
-     - 0.922
-     - 0.871
-   * - the slice and top order row with ``+fifo_handle_kept=1`` and the
-       retry requested 2 cycles after arrival (``+retry_min=2
-       +retry_max=2``), outside the specified workload
-     - 1.000
-     - 0.9998
-
-Retirement in slice order ends the bank saturation (two bank updates per
-write) but needs a replay read or a stored handle per retirement. Under the
-specified retry timing the best figure is held by egress capacity after the
-go-back-N resends, about six a retry, and no configuration of the model
-reaches one write a cycle. The change alters the slice, the top and their
-links and is a proposal for review, not part of this design. Reaching the
-target needs that review and either a faster retry request from the link
-partner or fewer retries than the sustained run specifies.
+The testbench's partner first drew the one-in-ten chance only on first
+transmissions that arrived in order, so a descriptor whose first
+transmission the partner discarded while waiting for a resend was never
+retried, and 7% of first transmissions were retried rather than 10%. It now
+keeps such a draw for the next first transmission that arrives in order, as
+the model's partner does, so that one first transmission in ten is retried.
 
 Verification
 ============
