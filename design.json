@@ -3,9 +3,9 @@
   "files": [
     "rtl/mre_pkg.sv",
     "rtl/mre_clock_gate.sv",
-    "rtl/mre_coalescer.sv",
+    "rtl/mre_slice_retire.sv",
     "rtl/mre_count_bank.sv",
-    "rtl/mre_dec_merge.sv",
+    "rtl/mre_top_retire.sv",
     "rtl/mre_group_table.sv",
     "rtl/mre_ingress.sv",
     "rtl/mre_issue.sv",

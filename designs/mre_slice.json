@@ -7,7 +7,7 @@
     "rtl/mre_clock_gate.sv",
     "rtl/mre_sram_1r1w_128x64.sv",
     "rtl/mre_port.sv",
-    "rtl/mre_coalescer.sv",
+    "rtl/mre_slice_retire.sv",
     "rtl/mre_slice_in.sv",
     "rtl/mre_slice_regs.sv",
     "rtl/mre_slice.sv"
@@ -29,7 +29,7 @@
     "top": "mre_tb",
     "files": [
       "rtl/mre_count_bank.sv",
-      "rtl/mre_dec_merge.sv",
+      "rtl/mre_top_retire.sv",
       "rtl/mre_group_table.sv",
       "rtl/mre_ingress.sv",
       "rtl/mre_issue.sv",

@@ -14,6 +14,7 @@ module mre_ingress
   output logic [6:0] clear_row,
   input  logic group_hold,
   input  logic [BANKS-1:0] room,
+  input  logic order_room,
 
   input  logic [BANKS-1:0] lookup_frees,
   input  logic [BANKS-1:0] member_frees,
@@ -54,7 +55,7 @@ module mre_ingress
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !clearing && &slice_ready && &room && !group_hold;
+      in_ready <= !clearing && &slice_ready && &room && order_room && !group_hold;
     end
   end
 

@@ -18,7 +18,10 @@ module mre_issue
 
   output logic [SLICES-1:0] ds_valid,
   output logic [SLICES-1:0][DESC_W-1:0] ds_desc,
-  output logic [SLICES-1:0][PORTS-1:0] ds_members
+  output logic [SLICES-1:0][PORTS-1:0] ds_members,
+
+  output logic order_valid,
+  output logic [HANDLE_W-1:0] order_handle
 );
 
   logic [COUNT_W-1:0] member_count;
@@ -55,6 +58,10 @@ module mre_issue
       issue_frees[b] = set_valid[b] && set_count == '0;
     end
   end
+
+  // writes with members enter the top order, the rest are freed by their set
+  assign order_valid = |ds_valid;
+  assign order_handle = {set_row, set_slot, set_valid[3] || set_valid[2], set_valid[3] || set_valid[1]};
 
   // descriptor copies at the top end of the crossing
   for (genvar s = 0; s < SLICES; s++) begin : g_slice

@@ -20,16 +20,16 @@ package mre_pkg;
   localparam int REPLAY_DEPTH = 128;
   localparam int REPLAY_ADDR_W = 7;
   localparam int WINDOW = 16;
-  localparam int WINDOW_W = 4;
   localparam int PREFETCH_DEPTH = 2;
 
-  // reference counts and decrements
+  // reference counts and retirement
   localparam int COUNT_W = 6;
-  localparam int DEC_COUNT_W = 4;
   localparam int COALESCE_DEPTH = 16;
-  localparam int RETIRE_QUEUE_DEPTH = 3;
   localparam int MERGE_DEPTH = 16;
   localparam int CLEAR_CYCLES = 128;
+  localparam int SLICE_ORDER_DEPTH = 256;
+  localparam int TOP_ORDER_DEPTH = 256;
+  localparam int BANK_QUEUE_DEPTH = 2;
 
   // ingress to slice pipeline depth seen by ds_ready
   localparam int DS_READY_LEAD = 6;
@@ -58,8 +58,6 @@ package mre_pkg;
 
   // top queue sizes
   localparam int FREE_DEPTH = 8;
-  localparam int DEC_BUFFER_DEPTH = 4;
-  localparam int MERGE_AGE = 16;
 
   // sec-ded (64,57): bit 0 overall parity, bits 1..63 hamming positions
   function automatic int secded_position(input int index);

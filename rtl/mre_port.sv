@@ -25,9 +25,7 @@ module mre_port
   input  logic [SEQ_W-1:0]    ack_seq,
   input  logic                ack_retry,
 
-  output logic                retire_valid,
-  output logic [HANDLE_W-1:0] retire_handle,
-  input  logic                credit_return,
+  output logic [SEQ_W-1:0]    ack_advance,
 
   output logic [SEQ_W-1:0]    wr_ptr,
   output logic [SEQ_W-1:0]    ack_ptr,
@@ -43,16 +41,19 @@ module mre_port
 );
 
   localparam int LEVEL_W = $clog2(PREFETCH_DEPTH + 1);
-  localparam int INDEX_W = (PREFETCH_DEPTH > 1) ? $clog2(PREFETCH_DEPTH) : 1;
-  localparam int CREDIT_COUNT_W = $clog2(RETIRE_QUEUE_DEPTH + 1);
 
   // ten entries stay free for the words still on the way, six after ds_ready falls, two for
   // the registers that carry room to ds_ready and two for the edges to the replay write
   localparam logic [SEQ_W-1:0] ROOM_LIMIT = SEQ_W'(REPLAY_DEPTH - DS_READY_LEAD - 4);
 
+  // prefetch entries are indexed by seq[0]
+  if (PREFETCH_DEPTH != 2) begin : gen_depth_check
+    $error("mre_port is written for a PREFETCH_DEPTH of 2");
+  end
+
   logic [SEQ_W-1:0]          fetch_ptr;
-  logic [SEQ_W-1:0]          ret_ptr;
-  logic [SEQ_W-1:0]          occupancy;
+  logic [SEQ_W-1:0]          ack_next;
+  logic [SEQ_W-1:0]          ack_after;
 
   logic                      issue_held;
   logic [DESC_W-1:0]         held_desc;
@@ -62,22 +63,23 @@ module mre_port
   logic [SEQ_W-1:0]          ack_held_seq;
   logic                      ack_held_retry;
 
+  logic                      rewind;
+
   logic [LEVEL_W-1:0]        prefetch_count;
-  logic [INDEX_W-1:0]        prefetch_head;
-  logic [INDEX_W-1:0]        prefetch_tail;
-  logic [PREFETCH_DEPTH-1:0][DESC_W-1:0] prefetch_desc;
-  logic [PREFETCH_DEPTH-1:0] prefetch_poison;
+  logic [1:0][DESC_W-1:0]    prefetch_desc;
+  logic [1:0]                prefetch_poison;
 
   logic                      fetch_pending;
-  logic                      retire_pending;
-  logic [SEQ_W-1:0]          retire_seq;
-  logic [CREDIT_COUNT_W-1:0] credit;
+  logic                      retry_pending;
+  logic                      read_slot;
 
-  logic [WINDOW-1:0][HANDLE_W-1:0] window;
+  logic                      head_made;
+  logic                      head_sent;
+  logic                      head_parked;
 
   logic [DESC_W-1:0]         issue_desc;
   logic                      read_enable;
-  logic [REPLAY_ADDR_W-1:0]  read_addr;
+  logic [REPLAY_ADDR_W-1:0]  read_row;
   logic [CODE_W-1:0]         read_code;
   logic [DESC_W-1:0]         read_desc;
   logic                      read_corrected;
@@ -95,7 +97,7 @@ module mre_port
   mre_sram_1r1w_128x64 u_replay (
     .clk    (clk),
     .rd_en  (read_enable),
-    .rd_addr(read_addr),
+    .rd_addr(read_row),
     .rd_data(read_code),
     .wr_en  (issue_valid),
     .wr_addr(wr_ptr[REPLAY_ADDR_W-1:0]),
@@ -129,37 +131,12 @@ module mre_port
     end
   end
 
-  // handle window
-  for (genvar slot = 0; slot < WINDOW; slot++) begin : gen_window
-    logic slot_clk;
-    logic [HANDLE_W-1:0] slot_handle;
-
-    mre_clock_gate u_gate (
-      .clk        (clk),
-      .enable     ((issue_valid & (wr_ptr[WINDOW_W-1:0] == WINDOW_W'(slot))) | ~data_rst_n),
-      .test_enable(test_enable),
-      .gated_clk  (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      if (!data_rst_n) begin
-        slot_handle <= '0;
-      end else begin
-        slot_handle <= issue_desc[HANDLE_W-1:0];
-      end
-    end
-
-    assign window[slot] = slot_handle;
-  end
-
   // acknowledge window
   logic [SEQ_W-1:0] ack_offset;
   logic             ack_in_window;
   logic             ack_take;
   logic             retry_take;
   logic             rewind_request;
-  logic             rewind;
-  logic [SEQ_W-1:0] rewind_seq;
   logic [SEQ_W-1:0] fetch_point;
 
   assign ack_offset = ack_held_seq - ack_ptr;
@@ -168,116 +145,139 @@ module mre_port
   assign retry_take = ack_take & ack_held_retry;
 
   // an acknowledgement past the fetch point also rewinds the fetch, so no entry is read after
-  // it retires, and the rewind acts one edge later with no read started in between, which
-  // keeps the window arithmetic off the pointers
+  // it is freed, and the rewind acts one edge later, which keeps the window arithmetic off the
+  // pointers. While a rewind is pending, any advance rewinds again.
   assign fetch_point = rewind ? ack_ptr : fetch_ptr;
   assign rewind_request = ack_take & (ack_held_retry | (ack_offset > SEQ_W'(fetch_point - ack_ptr)));
+
+  // retry read from the pins
+  // a retry on the pins reads its first entry at the next edge, ahead of every other read and
+  // before the window check. The pins arrive late, so only one gate and the address mux lie
+  // between them and the macro. The skip rule goes to a register beside the read instead, and
+  // the data of a skipped read, which may be X when the row is written at the same edge, is
+  // never used.
+  logic             pin_retry;
+  logic [SEQ_W-1:0] wr_next;
+  logic             pin_clean;
+
+  assign pin_retry = ack_valid & ack_ready & ack_retry;
+  assign wr_next = wr_ptr + SEQ_W'(issue_valid);
+  assign pin_clean = (ack_seq != wr_next)
+                   & ~(issue_valid & (ack_seq[REPLAY_ADDR_W-1:0] == wr_ptr[REPLAY_ADDR_W-1:0]));
+
+  // first resent entry
+  // with the retry in the acknowledgement register the entry is at hand from the read just
+  // landed, or from the issue register when the read met its write. The window picks it up.
+  logic             retry_hold;
+  logic             head_issue;
+  logic             head_ready;
+  logic             head_take;
+  logic             head_read;
+  logic [SEQ_W-1:0] follow_seq;
+  logic             follow_read;
+
+  assign retry_hold = ack_held & ack_held_retry;
+  assign head_issue = issue_held & (held_seq == ack_held_seq);
+  assign head_ready = head_made | head_issue;
+  assign head_take = retry_take & head_ready;
+  assign head_read = head_take & head_made;
+
+  // the second entry is read in the same cycle, also before the window check
+  assign follow_seq = ack_held_seq + 1'b1;
+  assign follow_read = retry_hold & head_ready & (follow_seq != wr_ptr)
+                     & ~(issue_valid & (follow_seq[REPLAY_ADDR_W-1:0] == wr_ptr[REPLAY_ADDR_W-1:0]));
+
+  // restart
+  // the restart cycle runs as any other from ack_ptr. The first resent entry is already in the
+  // egress register or alone in the prefetch buffer, the second is the read in flight, and any
+  // other read that lands in it is dropped.
+  logic [SEQ_W-1:0]   send_base;
+  logic [SEQ_W-1:0]   fetch_base;
+  logic [SEQ_W-1:0]   fetch_restart;
+  logic [LEVEL_W-1:0] prefetch_base;
+  logic               landing;
+
+  assign fetch_restart = retry_pending ? ack_after : ((head_sent | head_parked) ? ack_next : ack_ptr);
+  assign send_base = rewind ? (head_sent ? ack_next : ack_ptr) : send_ptr;
+  assign fetch_base = rewind ? fetch_restart : fetch_ptr;
+  assign prefetch_base = rewind ? LEVEL_W'(head_parked) : prefetch_count;
+  assign landing = rewind ? retry_pending : fetch_pending;
 
   // egress and read port
   // eg_ready arrives late, so every decision it reaches is made for the egress held and for
   // the egress free, and eg_ready only selects
+  logic               eg_open;
   logic               eg_free;
-  logic               retry_hold;
-  logic               load_ready;
-  logic               high_advance;
   logic               prefetch_empty;
   logic               prefetch_below;
-  logic [LEVEL_W-1:0] prefetch_level;
-  logic               prefetch_level_below;
+  logic               level_below;
   logic               issue_next;
   logic               bypass_ready;
+  logic               load_ready;
+  logic               eg_load;
+  logic               load_prefetch;
+  logic               load_read;
   logic               prefetch_pop;
   logic               prefetch_push;
-  logic               fetch_landing;
-  logic               eg_load;
   logic               fetch_backlog;
-  logic               fetch_expected;
-  logic               fetch_base;
-  logic               room_held;
-  logic               room_free;
   logic               fetch_bypass_held;
   logic               fetch_bypass_free;
   logic               fetch_read_held;
   logic               fetch_read_free;
   logic               fetch_bypass;
   logic               fetch_read;
+  logic               fetch_granted;
   logic               fetch_advance;
-  logic               retire_backlog;
-  logic               window_hit;
-  logic               credit_ok;
-  logic               retire_from_window;
-  logic               retire_from_replay;
-  logic               retire_take;
+  logic               head_load;
 
-  // nothing new enters the egress from the cycle a retry is taken until the rewind, so only
-  // the descriptor already in the egress register leaves before the restart
-  assign retry_hold = (ack_held & ack_held_retry) | rewind;
-  assign eg_free = (~eg_valid | eg_ready) & ~retry_hold;
-  assign prefetch_empty = prefetch_count == '0;
-  assign prefetch_below = prefetch_count < LEVEL_W'(PREFETCH_DEPTH);
-  assign prefetch_level = prefetch_count + LEVEL_W'(fetch_pending);
-  assign prefetch_level_below = prefetch_level < LEVEL_W'(PREFETCH_DEPTH);
+  // while a retry sits in the acknowledgement register the egress register takes only its
+  // first resent entry, so only the descriptor already there leaves before the resent ones.
+  // The load enable leaves out the window check, and the data of a dropped retry is not taken.
+  assign eg_open = ~eg_valid | eg_ready;
+  assign eg_free = eg_open & ~retry_hold;
+  assign head_load = eg_open & retry_hold & head_ready;
 
-  // bypass of an issued entry with nothing queued before it
-  assign issue_next = issue_held & (fetch_ptr == held_seq) & ~fetch_pending;
-  assign bypass_ready = issue_next & (send_ptr == held_seq);
+  assign prefetch_empty = prefetch_base == '0;
+  assign prefetch_below = prefetch_base < LEVEL_W'(PREFETCH_DEPTH);
+  assign level_below = (prefetch_base + LEVEL_W'(landing)) < LEVEL_W'(PREFETCH_DEPTH);
 
-  assign prefetch_pop = eg_free & ~prefetch_empty;
-  assign load_ready = bypass_ready | ~prefetch_empty;
+  // the egress register loads the oldest of the prefetch head, the landing read and the issue
+  // register, so a landing read goes straight out when nothing waits ahead of it
+  assign issue_next = issue_held & (fetch_base == held_seq) & ~landing;
+  assign bypass_ready = issue_next & (send_base == held_seq);
+  assign load_prefetch = ~prefetch_empty;
+  assign load_read = prefetch_empty & landing;
+  assign load_ready = load_prefetch | load_read | bypass_ready;
   assign eg_load = eg_free & load_ready;
-  assign high_advance = load_ready & (send_ptr == high_ptr);
+
+  assign prefetch_pop = eg_free & load_prefetch;
+  assign prefetch_push = (landing & ~(eg_free & load_read)) | fetch_bypass;
 
   // a newly issued entry next in line enters the prefetch from the issue register, not by a read
   assign fetch_bypass_held = issue_next & prefetch_below;
   assign fetch_bypass_free = issue_next & prefetch_below & ~bypass_ready;
 
-  assign fetch_backlog = fetch_ptr != wr_ptr;
-  assign room_held = prefetch_level_below;
-
-  if (PREFETCH_DEPTH >= 3) begin : gen_registered_room
-    assign room_free = prefetch_level_below;
-    assign fetch_expected = fetch_backlog & prefetch_level_below;
-  end else begin : gen_credited_room
-    logic eg_stalled;
-    logic prefetch_level_full;
-
-    assign prefetch_level_full = prefetch_level == LEVEL_W'(PREFETCH_DEPTH);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        eg_stalled <= 1'b0;
-      end else begin
-        eg_stalled <= eg_valid & ~eg_ready;
-      end
-    end
-
-    // the departing head is credited in the same cycle, so two entries stream
-    assign room_free = prefetch_level_below | (~prefetch_empty & prefetch_level_full);
-    assign fetch_expected = fetch_backlog & (prefetch_level_below | (prefetch_level_full & ~prefetch_empty & ~eg_stalled));
-  end
-
-  // retirement reads only when sending will not want the port, and an egress stall of the
-  // last cycle is taken to last, which keeps eg_ready out of this decision
-  assign retire_backlog = ret_ptr != ack_ptr;
-  assign window_hit = occupancy <= SEQ_W'(WINDOW);
-  assign credit_ok = (credit != '0) | credit_return;
-  assign retire_from_window = retire_backlog & credit_ok & window_hit & ~retire_pending;
-  assign retire_from_replay = retire_backlog & credit_ok & ~window_hit & ~fetch_expected;
-  assign retire_take = retire_from_window | retire_from_replay;
-
-  assign fetch_base = fetch_backlog & ~retire_from_replay & ~rewind;
-  assign fetch_read_held = fetch_base & room_held & ~fetch_bypass_held;
-  assign fetch_read_free = fetch_base & room_free & ~bypass_ready & ~fetch_bypass_free;
+  // a read may start when its data finds a place even if the egress then stalls, and a
+  // departure in this cycle makes that place, so a backlog streams one entry a cycle
+  assign fetch_backlog = (fetch_base != wr_ptr) & ~retry_hold;
+  assign fetch_read_held = fetch_backlog & level_below & ~fetch_bypass_held;
+  assign fetch_read_free = fetch_backlog & ~bypass_ready & ~fetch_bypass_free;
 
   assign fetch_bypass = eg_free ? fetch_bypass_free : fetch_bypass_held;
   assign fetch_read = eg_free ? fetch_read_free : fetch_read_held;
-  assign fetch_advance = eg_free ? (bypass_ready | fetch_bypass_free | fetch_read_free)
-                                 : (fetch_bypass_held | fetch_read_held);
-  assign fetch_landing = fetch_pending & ~rewind;
-  assign prefetch_push = fetch_pending | fetch_bypass;
 
-  assign read_enable = fetch_read | retire_from_replay;
-  assign read_addr = retire_from_replay ? ret_ptr[REPLAY_ADDR_W-1:0] : fetch_ptr[REPLAY_ADDR_W-1:0];
+  // a retry on the pins takes the read port from a sending read, which is made again later
+  assign fetch_granted = fetch_read & ~pin_retry;
+  assign fetch_advance = (eg_free ? (bypass_ready | fetch_bypass_free) : fetch_bypass_held) | fetch_granted;
+
+  // pins to the macro
+  logic                     port_read;
+  logic [REPLAY_ADDR_W-1:0] port_row;
+
+  assign port_read = follow_read | fetch_read;
+  assign port_row = retry_hold ? follow_seq[REPLAY_ADDR_W-1:0] : fetch_base[REPLAY_ADDR_W-1:0];
+  assign read_enable = pin_retry | port_read;
+  assign read_row = pin_retry ? ack_seq[REPLAY_ADDR_W-1:0] : port_row;
 
   // pointers
   always_ff @(posedge clk) begin
@@ -287,37 +287,23 @@ module mre_port
       fetch_ptr <= '0;
       high_ptr <= '0;
       ack_ptr <= '0;
-      ret_ptr <= '0;
-      occupancy <= '0;
+      ack_next <= SEQ_W'(1);
+      ack_after <= SEQ_W'(2);
     end else begin
       if (issue_valid) begin
         wr_ptr <= wr_ptr + 1'b1;
       end
-      if (retire_take) begin
-        ret_ptr <= ret_ptr + 1'b1;
-      end
-      if (issue_valid && !retire_take) begin
-        occupancy <= occupancy + 1'b1;
-      end else if (!issue_valid && retire_take) begin
-        occupancy <= occupancy - 1'b1;
-      end
       if (ack_take) begin
         ack_ptr <= ack_held_seq;
+        ack_next <= follow_seq;
+        ack_after <= ack_held_seq + SEQ_W'(2);
       end
-      if (eg_free && high_advance) begin
+      if ((eg_load && (send_base == high_ptr))
+          || (eg_open && head_take && (ack_held_seq == high_ptr))) begin
         high_ptr <= high_ptr + 1'b1;
       end
-      if (rewind) begin
-        send_ptr <= rewind_seq;
-        fetch_ptr <= rewind_seq;
-      end else begin
-        if (eg_load) begin
-          send_ptr <= send_ptr + 1'b1;
-        end
-        if (fetch_advance) begin
-          fetch_ptr <= fetch_ptr + 1'b1;
-        end
-      end
+      send_ptr <= send_base + SEQ_W'(eg_load);
+      fetch_ptr <= fetch_base + SEQ_W'(fetch_advance);
     end
   end
 
@@ -329,11 +315,14 @@ module mre_port
       ack_held <= 1'b0;
       eg_valid <= 1'b0;
       fetch_pending <= 1'b0;
+      retry_pending <= 1'b0;
+      head_made <= 1'b0;
+      head_sent <= 1'b0;
+      head_parked <= 1'b0;
       rewind <= 1'b0;
-      retire_pending <= 1'b0;
-      credit <= CREDIT_COUNT_W'(RETIRE_QUEUE_DEPTH);
+      prefetch_count <= '0;
       room <= 1'b0;
-      retire_valid <= 1'b0;
+      ack_advance <= '0;
       event_ack_drop <= 1'b0;
       event_retry <= 1'b0;
       event_corrected <= 1'b0;
@@ -343,19 +332,21 @@ module mre_port
       issue_held <= issue_valid;
       ack_ready <= 1'b1;
       ack_held <= ack_valid & ack_ready;
-      eg_valid <= eg_load | (eg_valid & ~eg_ready);
-      fetch_pending <= fetch_read;
+      eg_valid <= eg_load | (eg_open & head_take) | (eg_valid & ~eg_ready);
+      fetch_pending <= fetch_granted;
+      retry_pending <= follow_read & ~pin_retry;
+      head_made <= pin_retry & pin_clean;
+      head_sent <= eg_open & head_take;
+      head_parked <= ~eg_open & head_take;
       rewind <= rewind_request;
-      retire_pending <= retire_from_replay;
-      credit <= credit - CREDIT_COUNT_W'(retire_take) + CREDIT_COUNT_W'(credit_return)
-              + CREDIT_COUNT_W'(event_poison);
-      room <= occupancy <= ROOM_LIMIT;
-      retire_valid <= retire_from_window | (retire_pending & ~read_uncorrectable);
+      prefetch_count <= prefetch_base + LEVEL_W'(prefetch_push) - LEVEL_W'(prefetch_pop);
+      room <= SEQ_W'(wr_ptr - ack_ptr) <= ROOM_LIMIT;
+      ack_advance <= ack_take ? ack_offset : '0;
       event_ack_drop <= ack_held & ~ack_in_window;
       event_retry <= retry_take;
-      event_corrected <= (fetch_landing | retire_pending) & read_corrected;
-      event_uncorrectable <= (fetch_landing | retire_pending) & read_uncorrectable;
-      event_poison <= retire_pending & read_uncorrectable;
+      event_corrected <= (landing | head_read) & read_corrected;
+      event_uncorrectable <= (landing | head_read) & read_uncorrectable;
+      event_poison <= eg_valid & eg_ready & eg_poison;
     end
   end
 
@@ -363,47 +354,38 @@ module mre_port
   always_ff @(posedge clk) begin
     ack_held_seq <= ack_seq;
     ack_held_retry <= ack_retry;
-    retire_handle <= retire_pending ? read_desc[HANDLE_W-1:0] : window[ret_ptr[WINDOW_W-1:0]];
-    poison_seq <= retire_seq;
-    if (rewind_request) begin
-      rewind_seq <= ack_held_seq;
-    end
-    if (retire_from_replay) begin
-      retire_seq <= ret_ptr;
+    read_slot <= read_row[0];
+    if (eg_valid && eg_ready && eg_poison) begin
+      poison_seq <= eg_seq;
     end
   end
 
   // prefetch buffer
-  // the tail entry loads whenever a push may come, which keeps eg_ready off its clock gate,
-  // and an entry loaded without a push stays free
-  logic prefetch_load;
-
-  assign prefetch_load = fetch_pending | fetch_bypass_held;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || rewind) begin
-      prefetch_count <= '0;
-      prefetch_head <= '0;
-      prefetch_tail <= '0;
-    end else begin
-      prefetch_count <= prefetch_count + LEVEL_W'(prefetch_push) - LEVEL_W'(prefetch_pop);
-      if (prefetch_pop) begin
-        prefetch_head <= (prefetch_head == INDEX_W'(PREFETCH_DEPTH - 1)) ? '0 : prefetch_head + 1'b1;
-      end
-      if (prefetch_push) begin
-        prefetch_tail <= (prefetch_tail == INDEX_W'(PREFETCH_DEPTH - 1)) ? '0 : prefetch_tail + 1'b1;
-      end
-    end
-  end
-
-  for (genvar entry = 0; entry < PREFETCH_DEPTH; entry++) begin : gen_prefetch
+  // an entry holds seq send_ptr + k in slot seq[0]; a slot is loaded whenever a push may come,
+  // which keeps eg_ready off its clock gate, and a slot loaded without a push stays free. The
+  // first resent entry is parked in its slot in case the egress register stays full, and a
+  // slot opened for a retry that is dropped keeps its contents.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_prefetch
     logic entry_clk;
+    logic entry_load;
+    logic entry_landing;
+    logic entry_bypass;
+    logic entry_head;
+    logic entry_read;
+    logic entry_keep;
     logic [DESC_W-1:0] entry_desc;
     logic entry_poison;
 
+    assign entry_landing = landing & (read_slot == 1'(slot));
+    assign entry_bypass = fetch_bypass_held & (held_seq[0] == 1'(slot));
+    assign entry_head = retry_hold & head_ready & (ack_held_seq[0] == 1'(slot));
+    assign entry_load = entry_landing | entry_bypass | entry_head;
+    assign entry_read = entry_landing | (entry_head & head_read);
+    assign entry_keep = entry_head & ~head_take & ~entry_bypass;
+
     mre_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((prefetch_load & (prefetch_tail == INDEX_W'(entry))) | ~data_rst_n),
+      .enable     (entry_load | ~data_rst_n),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
@@ -413,21 +395,33 @@ module mre_port
         entry_desc <= '0;
         entry_poison <= 1'b0;
       end else begin
-        entry_desc <= fetch_pending ? read_desc : held_desc;
-        entry_poison <= fetch_pending & read_uncorrectable;
+        entry_desc <= entry_read ? read_desc : (entry_keep ? entry_desc : held_desc);
+        entry_poison <= entry_read ? read_uncorrectable : (entry_keep & entry_poison);
       end
     end
 
-    assign prefetch_desc[entry] = entry_desc;
-    assign prefetch_poison[entry] = entry_poison;
+    assign prefetch_desc[slot] = entry_desc;
+    assign prefetch_poison[slot] = entry_poison;
   end
 
   // egress register
-  logic eg_clk;
+  // the landing read takes the last select, so the decoder output meets one mux
+  logic              eg_clk;
+  logic              eg_read;
+  logic              eg_keep;
+  logic              eg_prefetch;
+  logic [DESC_W-1:0] stored_desc;
+  logic              stored_poison;
+
+  assign eg_read = retry_hold ? head_read : load_read;
+  assign eg_keep = retry_hold & ~head_take;
+  assign eg_prefetch = ~retry_hold & load_prefetch;
+  assign stored_desc = eg_keep ? eg_desc : (eg_prefetch ? prefetch_desc[send_base[0]] : held_desc);
+  assign stored_poison = eg_keep ? eg_poison : (eg_prefetch & prefetch_poison[send_base[0]]);
 
   mre_clock_gate u_eg_gate (
     .clk        (clk),
-    .enable     (eg_load | ~data_rst_n),
+    .enable     (eg_load | head_load | ~data_rst_n),
     .test_enable(test_enable),
     .gated_clk  (eg_clk)
   );
@@ -438,9 +432,9 @@ module mre_port
       eg_seq <= '0;
       eg_poison <= 1'b0;
     end else begin
-      eg_desc <= prefetch_empty ? held_desc : prefetch_desc[prefetch_head];
-      eg_seq <= send_ptr;
-      eg_poison <= ~prefetch_empty & prefetch_poison[prefetch_head];
+      eg_desc <= eg_read ? read_desc : stored_desc;
+      eg_seq <= retry_hold ? (head_take ? ack_held_seq : eg_seq) : send_base;
+      eg_poison <= eg_read ? read_uncorrectable : stored_poison;
     end
   end
 

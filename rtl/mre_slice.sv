@@ -13,10 +13,7 @@ module mre_slice
   input  logic [DESC_W-1:0]              ds_desc,
   input  logic [PORTS-1:0]               ds_members,
 
-  output logic [DEC_LINKS-1:0]           dec_valid,
-  input  logic [DEC_LINKS-1:0]           dec_ready,
-  output logic [DEC_LINKS*HANDLE_W-1:0]  dec_handle,
-  output logic [DEC_LINKS*DEC_COUNT_W-1:0] dec_count,
+  output logic [1:0]                     dec_valid,
 
   input  logic                           rg_valid,
   input  logic                           rg_write,
@@ -55,12 +52,13 @@ module mre_slice
   logic [PORTS-1:0]                 port_room;
   logic [PORTS-1:0]                 issue_valid;
   logic [CODE_W-1:0]                issue_code;
+  logic                             order_push;
+  logic [PORTS-1:0]                 order_members;
   logic [PORTS-1:0]                 inject_enable;
   logic [CODE_W-1:0]                inject_mask;
   logic [PORTS-1:0]                 inject_done;
-  logic [PORTS-1:0]                 retire_valid;
-  logic [PORTS-1:0][HANDLE_W-1:0]   retire_handle;
-  logic [PORTS-1:0]                 credit_return;
+  logic                             order_room;
+  logic [PORTS-1:0][SEQ_W-1:0]      ack_advance;
   logic [PORTS-1:0][SEQ_W-1:0]      wr_ptr;
   logic [PORTS-1:0][SEQ_W-1:0]      ack_ptr;
   logic [PORTS-1:0][SEQ_W-1:0]      send_ptr;
@@ -73,17 +71,20 @@ module mre_slice
   logic [PORTS-1:0][SEQ_W-1:0]      poison_seq;
 
   mre_slice_in u_slice_in (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .data_rst_n (north_data_rst_n),
-    .test_enable(test_enable),
-    .ds_valid   (ds_valid),
-    .ds_ready   (ds_ready),
-    .ds_desc    (ds_desc),
-    .ds_members (ds_members),
-    .port_room  (port_room),
-    .issue_valid(issue_valid),
-    .issue_code (issue_code)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .data_rst_n   (north_data_rst_n),
+    .test_enable  (test_enable),
+    .ds_valid     (ds_valid),
+    .ds_ready     (ds_ready),
+    .ds_desc      (ds_desc),
+    .ds_members   (ds_members),
+    .port_room    (port_room),
+    .order_room   (order_room),
+    .issue_valid  (issue_valid),
+    .issue_code   (issue_code),
+    .order_push   (order_push),
+    .order_members(order_members)
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
@@ -107,9 +108,7 @@ module mre_slice
       .ack_ready          (ack_ready[p]),
       .ack_seq            (ack_seq[p*SEQ_W +: SEQ_W]),
       .ack_retry          (ack_retry[p]),
-      .retire_valid       (retire_valid[p]),
-      .retire_handle      (retire_handle[p]),
-      .credit_return      (credit_return[p]),
+      .ack_advance        (ack_advance[p]),
       .wr_ptr             (wr_ptr[p]),
       .ack_ptr            (ack_ptr[p]),
       .send_ptr           (send_ptr[p]),
@@ -123,18 +122,16 @@ module mre_slice
     );
   end
 
-  mre_coalescer u_coalescer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .data_rst_n   (north_data_rst_n),
-    .test_enable  (test_enable),
-    .retire_valid (retire_valid),
-    .retire_handle(retire_handle),
-    .credit_return(credit_return),
-    .dec_valid    (dec_valid),
-    .dec_ready    (dec_ready),
-    .dec_handle   (dec_handle),
-    .dec_count    (dec_count)
+  mre_slice_retire u_retire (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .data_rst_n  (north_data_rst_n),
+    .test_enable (test_enable),
+    .push_valid  (order_push),
+    .push_members(order_members),
+    .order_room  (order_room),
+    .ack_advance (ack_advance),
+    .dec_valid   (dec_valid)
   );
 
   mre_slice_regs u_regs (

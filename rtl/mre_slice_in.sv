@@ -12,8 +12,11 @@ module mre_slice_in
   input  logic [PORTS-1:0]  ds_members,
 
   input  logic [PORTS-1:0]  port_room,
+  input  logic              order_room,
   output logic [PORTS-1:0]  issue_valid,
-  output logic [CODE_W-1:0] issue_code
+  output logic [CODE_W-1:0] issue_code,
+  output logic              order_push,
+  output logic [PORTS-1:0]  order_members
 );
 
   logic              held;
@@ -38,18 +41,20 @@ module mre_slice_in
     end
   end
 
-  // every word is taken, since the replay buffers keep room for the words in flight
+  // every word is taken, since the replay buffers and the order store keep room for the words in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
       ds_ready <= 1'b0;
     end else begin
       held <= ds_valid;
-      ds_ready <= &port_room;
+      ds_ready <= &port_room & order_room;
     end
   end
 
   assign issue_valid = members & {PORTS{held}};
+  assign order_push = held;
+  assign order_members = members;
 
   mre_secded_enc u_enc (
     .data(word),

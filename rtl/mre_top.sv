@@ -68,10 +68,10 @@ module mre_top
   logic [SLICES-1:0][DESC_W-1:0] ds_desc;
   logic [SLICES-1:0][PORTS-1:0] ds_members;
 
-  logic [SLICES*DEC_LINKS-1:0] dec_valid;
-  logic [SLICES*DEC_LINKS-1:0] dec_ready;
-  logic [SLICES*DEC_LINKS-1:0][HANDLE_W-1:0] dec_handle;
-  logic [SLICES*DEC_LINKS-1:0][DEC_COUNT_W-1:0] dec_count;
+  logic order_valid;
+  logic [HANDLE_W-1:0] order_handle;
+  logic order_room;
+  logic [SLICES-1:0][1:0] dec_valid;
 
   logic [BANKS-1:0] queue_valid;
   logic [BANKS-1:0][6:0] queue_row;
@@ -132,6 +132,7 @@ module mre_top
     .clear_row(clear_row),
     .group_hold(group_request),
     .room(room),
+    .order_room(order_room),
     .lookup_frees(lookup_frees),
     .member_frees(member_frees),
     .issue_frees(issue_frees),
@@ -173,18 +174,22 @@ module mre_top
     .empty_group(empty_group),
     .ds_valid(ds_valid),
     .ds_desc(ds_desc),
-    .ds_members(ds_members)
+    .ds_members(ds_members),
+    .order_valid(order_valid),
+    .order_handle(order_handle)
   );
 
-  // decrements and counts
-  mre_dec_merge u_dec_merge (
+  // retirement in issue order and counts
+  mre_top_retire u_retire (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_enable(test_enable),
+    .push_valid(order_valid),
+    .push_handle(order_handle),
+    .push_count(set_count),
+    .push_slices(ds_valid),
+    .order_room(order_room),
     .dec_valid(dec_valid),
-    .dec_ready(dec_ready),
-    .dec_handle(dec_handle),
-    .dec_count(dec_count),
     .queue_valid(queue_valid),
     .queue_row(queue_row),
     .queue_slot(queue_slot),
@@ -332,10 +337,7 @@ module mre_top
     .ds_ready(ds_ready[0]),
     .ds_desc(ds_desc[0]),
     .ds_members(ds_members[0]),
-    .dec_valid(dec_valid[1:0]),
-    .dec_ready(dec_ready[1:0]),
-    .dec_handle({dec_handle[1], dec_handle[0]}),
-    .dec_count({dec_count[1], dec_count[0]}),
+    .dec_valid(dec_valid[0]),
     .rg_valid(rg_valid[0]),
     .rg_write(rg_write[0]),
     .rg_addr(rg_addr[0]),
@@ -364,10 +366,7 @@ module mre_top
     .ds_ready(ds_ready[1]),
     .ds_desc(ds_desc[1]),
     .ds_members(ds_members[1]),
-    .dec_valid(dec_valid[3:2]),
-    .dec_ready(dec_ready[3:2]),
-    .dec_handle({dec_handle[3], dec_handle[2]}),
-    .dec_count({dec_count[3], dec_count[2]}),
+    .dec_valid(dec_valid[1]),
     .rg_valid(rg_valid[1]),
     .rg_write(rg_write[1]),
     .rg_addr(rg_addr[1]),
@@ -396,10 +395,7 @@ module mre_top
     .ds_ready(ds_ready[2]),
     .ds_desc(ds_desc[2]),
     .ds_members(ds_members[2]),
-    .dec_valid(dec_valid[5:4]),
-    .dec_ready(dec_ready[5:4]),
-    .dec_handle({dec_handle[5], dec_handle[4]}),
-    .dec_count({dec_count[5], dec_count[4]}),
+    .dec_valid(dec_valid[2]),
     .rg_valid(rg_valid[2]),
     .rg_write(rg_write[2]),
     .rg_addr(rg_addr[2]),
@@ -428,10 +424,7 @@ module mre_top
     .ds_ready(ds_ready[3]),
     .ds_desc(ds_desc[3]),
     .ds_members(ds_members[3]),
-    .dec_valid(dec_valid[7:6]),
-    .dec_ready(dec_ready[7:6]),
-    .dec_handle({dec_handle[7], dec_handle[6]}),
-    .dec_count({dec_count[7], dec_count[6]}),
+    .dec_valid(dec_valid[3]),
     .rg_valid(rg_valid[3]),
     .rg_write(rg_write[3]),
     .rg_addr(rg_addr[3]),

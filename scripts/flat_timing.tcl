@@ -55,7 +55,11 @@ set unannotated {}
 set constant 0
 foreach line [split $text \n] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
-    with_output_to_variable net { report_net $name }
+    # the report names driver pins, or ports; an output left open drives nothing
+    set pin [get_pins -quiet $name]
+    set driven [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    if {$driven eq ""} continue
+    with_output_to_variable net { report_net [get_full_name $driven] }
     if {![regexp {Number of loads: (\d+)} $net -> loads]} { error "unreadable net report for $name" }
     if {$loads == 0} continue
     set pin [get_pins -quiet $name]

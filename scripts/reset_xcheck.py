@@ -24,7 +24,7 @@ LEVELS = {
         "core": {"ds_ready": 1, "dec_valid": 1, "rg_done": 1, "eg_valid": 1, "ack_ready": 1},
         "register": {},
         "egress_zero": 2,
-        "qualified": {"dec_handle": ("dec_valid", 12), "dec_count": ("dec_valid", 4)},
+        "qualified": {},
         "zero_when_idle": {"rg_rdata": ("rg_done", 2)},
         "rising": {"ack_ready": None, "ds_ready": None},
     },

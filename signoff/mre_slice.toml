@@ -27,7 +27,7 @@ output_ns = [0.0, 0.420]
 
 # top links, reset and scan, which keep a functional bound too
 [[timing.port]]
-name = ["ds_valid", "ds_ready", "ds_desc", "ds_members", "dec_valid", "dec_ready", "dec_handle", "dec_count", "rg_valid", "rg_write", "rg_addr", "rg_wdata", "rg_done", "rg_rdata", "rst_n", "scan_in", "scan_out"]
+name = ["ds_valid", "ds_ready", "ds_desc", "ds_members", "dec_valid", "rg_valid", "rg_write", "rg_addr", "rg_wdata", "rg_done", "rg_rdata", "rst_n", "scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]

@@ -79,7 +79,7 @@ place_pin -pin_name clk -layer $pin_layer -location [list $clock_x [expr {$die_h
 
 # top links over the east half, test and reset next to the clock
 set names {}
-foreach signal {rst_n scan_en test_mode scan_in scan_out ds_valid ds_ready ds_members ds_desc dec_ready dec_valid dec_count dec_handle rg_valid rg_write rg_addr rg_wdata rg_done rg_rdata} {
+foreach signal {rst_n scan_en test_mode scan_in scan_out ds_valid ds_ready ds_members ds_desc dec_valid rg_valid rg_write rg_addr rg_wdata rg_done rg_rdata} {
     lappend names {*}[port_bits $signal]
 }
 place_edge_pins $names north [expr {$clock_x + 1.0}] [expr {$core_right - 0.2}] $m5_straps
