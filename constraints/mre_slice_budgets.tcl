@@ -1,9 +1,9 @@
 # external delay at each slice pin in ps, from the mean clock arrival at the registers
-set slice_budget(south_input) 420
-set slice_budget(south_output) 420
+set slice_budget(south_input) 445
+set slice_budget(south_output) 490
 set slice_budget(north_input) 500
-set slice_budget(north_output) 500
-set slice_budget(hold) 0
+set slice_budget(north_output) 580
+set slice_budget(hold) 5
 
 # port groups
 set slice_ports(south_input) {eg_ready ack_valid ack_seq ack_retry}

@@ -711,40 +711,71 @@ The slice budgets are derived from the engine's and from one cycle for each
 crossing between top and slice, and hold in all four placed contexts with one
 constraint set.
 
-.. list-table:: Slice port budgets (func)
+The first budgets were derived from the engine's: the south links got the
+engine's 400 ps plus 20 ps for the top's wire to the slice pin, and the
+north links 500 ps for the top's register and about 200 um of buffered wire,
+which left the slice 358.8 ps of its own for each crossing. They were
+rebudgeted once, from the first flat timing with extracted parasitics of the
+design with the link strip and the second architecture (run ``flat_02``,
+``runs/budget_record_02.txt``). Each budget now covers the worst flat figure
+of its group over the four instances, with a margin for the top's own
+variation between layouts.
+
+.. list-table:: Slice port budgets (func), in ps after the mean clock arrival
    :header-rows: 1
-   :widths: 44 12 12 32
+   :widths: 34 10 10 10 36
 
    * - Ports
-     - Input
-     - Output
+     - Before
+     - Worst in ``flat_02``
+     - Budget
      - Reason
-   * - ``eg_*``, ``ack_*`` (south)
-     - 420 ps
-     - 420 ps
-     - the engine's 400 ps plus 20 ps for the top's wire from engine pin to
-       slice pin
+   * - ``eg_ready``, ``ack_*`` inputs (south)
+     - 420
+     - 436.3
+     - 445
+     - the engine's 400 ps, the link buffer and wire (about 25 ps at SS),
+       the slice's clock offset, and 9 ps for the top
+   * - ``eg_*``, ``ack_ready`` outputs (south)
+     - 420
+     - 466.1
+     - 490
+     - the same terms the other way; the slices' clock offsets, chosen
+       again on every layout, moved the figure by 11 ps during the rebudget
    * - ``ds_*``, ``rg_valid``, ``rg_write``, ``rg_addr``, ``rg_wdata``,
-       ``rst_n`` (north)
-     - 500 ps
-     -
-     - top register clock-to-output and about 200 um of buffered wire
-   * - ``ds_ready``, ``dec_valid``, ``rg_done``, ``rg_rdata`` (north)
-     -
-     - 500 ps
-     - top capture register about 200 um away
+       ``rst_n`` inputs (north)
+     - 500
+     - 454.0
+     - 500
+     - unchanged, 46 ps above the worst figure
+   * - ``ds_ready``, ``dec_valid``, ``rg_done``, ``rg_rdata`` outputs (north)
+     - 500
+     - 523.0
+     - 580
+     - the top's register read bus runs from ``u_slice3`` to the register
+       port west of the group table, and moved by 36 ps between layouts
+   * - every input and output, hold
+     - 0
+     - 9.0
+     - 5
+     - the link buffer gives each south link at least 9 ps at FF
    * - ``scan_in``, ``scan_out`` (shift)
      - 40%
+     - 
      - 40%
      - as the engine's scan ports
 
-For the engine crossing, the top's launch (clock-to-output and wire to the
-slice pin) gets at most 500 ps. The slice's part, from pin to register
-including setup, gets 888.8 - 30 - 500 = 358.8 ps, and the same holds in the
-other direction. The outer slices' ``ds_`` and ``dec_`` buses cross about
-200 um in this cycle. The budgets are recorded per port and per instance in
-the budget record and are rebudgeted once from the first flat timing with
-extracted parasitics across both levels.
+A larger budget is a smaller share for the slice. The south inputs leave the
+slice 888.8 - 30 - 445 = 413.8 ps from pin to register, which the retry
+read's path from the ``ack_`` pins to the replay buffer's address takes
+most of, and the south outputs 368.8 ps from the clock to the pin. The
+budgets were first set at 475 ps for the south outputs and 530 ps for the
+north outputs, with about 9 ps above the worst figure of ``flat_02``. The
+re-closed design exceeded both (``eg_seq[57]`` of ``u_slice1`` at 476.9 ps,
+``rg_rdata[10]`` of ``u_slice3`` at 558.7 ps), so both were raised within
+the same rebudget, before any sign-off of the rebudgeted set. The record
+after the rebudget (run ``flat_03``, ``runs/budget_record_03.txt``) has every
+flat figure within its budget.
 
 Floorplan
 =========

@@ -34,3 +34,9 @@ top_route_03,2026-12-21,ddc19c5,mre_top,signoff,0.023,0.000,0.004,0,0,3273.3,237
 slice_signoff_02,2026-12-21,ddc19c5,mre_slice,signoff,0.033,0.000,0.016,0,0,5012.4,33192,the same layout rebuilt in a clean clone by make signoff; SIGNOFF PASS with --record (new figure bench_slice_decrements_per_cycle 1.48)
 make_signoff_01,2026-12-21,ddc19c5,both,signoff,0.023,0.000,0.004,0,0,3273.3,23796,make signoff in a clean clone: both levels to GDS; slice sign-off FAIL on record only (new bench figure); after the slice's --record run and eef0dcf it resumed: engine SIGNOFF OPEN with 26 passed and record matched; every own check and fault test passed
 top_strip_01,2026-12-21,58fe348 rtl+strip flow,mre_top,signoff,0.000,0.000,-0.003,0,0,3355.8,22588,link strip of 12 rows with one buffer a port link; sign-off electrical and parasitics only: both pass (port_buffers pass); hold -2.9 ps on the link inputs at FF before the rebudget
+slice_route_05,2026-12-21,1972c2e,mre_slice,route,0.000,0.000,0.017,0,0,4475.6,28633,second architecture with the old budgets; synthesis 23428 cells; routed utilization 51.6%
+top_route_04,2026-12-21,1972c2e,mre_top,route,-0.011,-0.066,0.015,0,0,5216.4,33625,second architecture and link strip with the old slice budgets; the south link inputs miss setup by the link buffer
+flat_02,2026-12-21,1972c2e,both,flat,0.000,0.000,0.011,,,,,first flat timing of the design with both changes: setup +0.5 ps and hold +11.0 ps; 2041 pin checks over budget (runs/budget_record_02.txt)
+slice_route_06,2026-12-21,1972c2e-dirty,mre_slice,route,0.000,0.000,0.015,0,0,4492.7,28757,rebudgeted ports (south 445/490; north 500/580; hold 5); routed utilization 51.8%
+top_route_05,2026-12-21,1972c2e-dirty,mre_top,route,0.000,0.000,0.002,0,0,5118.5,29938,against the rebudgeted slice; clock offsets BUFx2 on all four slices
+flat_03,2026-12-21,1972c2e-dirty,both,flat,0.000,0.000,0.005,,,,,after the rebudget: setup +20.2 ps and hold +5.1 ps in func; shift met; 0 pin checks over budget (runs/budget_record_03.txt)

@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--hold", type=Path, nargs="+", required=True, help="pins.csv of each hold corner")
     parser.add_argument("--csv", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--source", default="", help="the run and commit that the figures come from")
     args = parser.parse_args()
 
     try:
@@ -198,6 +199,8 @@ def main():
     ports = sorted({key[:3] for key in bits}, key=lambda key: (GROUPS.index(key[0]), key[1], key[2] != "setup"))
 
     lines = []
+    if args.source:
+        lines += [f"Written by scripts/budget_record.py from {args.source}.", ""]
     if wires != "extracted":
         lines += ["Engine wires estimated from placement, with no engine clock tree: for development, never a result.", ""]
     hold_corners = " and ".join(corner for _, corner, _ in runs[1:])

@@ -28,6 +28,9 @@ FLAT_TOP_NETLIST ?= $(TOP_FINAL)/mre_top.v
 FLAT_TOP_SPEF ?= $(TOP_FINAL)/mre_top.spef
 endif
 
+# the run and commit named at the head of the budget record
+BUDGET_SOURCE ?= the layouts of commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- rtl constraints flow || echo ' with changes')
+
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 # The levels' results are not rebuilt from here. A missing one reaches the timing script, which names it and stops.
@@ -65,7 +68,7 @@ $(FLAT_OUT)/budget_record.txt: $(FLAT_OUT)/func_slow/figures.csv $(FLAT_OUT)/fun
 		constraints/mre_slice_budgets.tcl constraints/mre_slice_func.sdc scripts/budget_record.py
 	python3 scripts/budget_record.py --budgets constraints/mre_slice_budgets.tcl --slice-sdc constraints/mre_slice_func.sdc \
 		--setup $(FLAT_OUT)/func_slow/pins.csv --hold $(FLAT_OUT)/func_slow/pins.csv $(FLAT_OUT)/func_fast/pins.csv \
-		--csv $(FLAT_OUT)/budget_record.csv --out $@
+		--csv $(FLAT_OUT)/budget_record.csv --out $@ --source "$(BUDGET_SOURCE)"
 
 # the scripts on bad inputs, each of which must stop them
 flat-faults:
