@@ -7,7 +7,8 @@ one ingress link, sends each to its member ports on 32 egress links, takes
 the ports' acknowledgements and returns finished handles to the buffer
 manager on four free links. A register port loads the group table and reads
 status. The slice ``mre_slice`` carries eight of the engine's ports and
-connects to the top over three internal links.
+connects to the top over three internal links: descriptors in, retirements
+out and the slice register bus.
 
 All ports of both levels are synchronous to the rising edge of ``clk``,
 except the register port of the engine, which is synchronous to ``reg_clk``,
@@ -202,9 +203,8 @@ Slice ports
 
 Slice port ``i`` (0 to 7) is engine port ``8s + i`` of slice ``s`` and uses
 bit ``i`` of the one-bit-a-port buses, ``eg_desc[57i+56:57i]``,
-``eg_seq[8i+7:8i]`` and ``ack_seq[8i+7:8i]``. Decrement link ``j`` (0 or 1)
-uses ``dec_handle[12j+11:12j]`` and ``dec_count[4j+3:4j]``. The ``eg_`` and
-``ack_`` ports behave as the engine's.
+``eg_seq[8i+7:8i]`` and ``ack_seq[8i+7:8i]``. The ``eg_`` and ``ack_``
+ports behave as the engine's.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,8 @@ uses ``dec_handle[12j+11:12j]`` and ``dec_count[4j+3:4j]``. The ``eg_`` and
    * - ``ds_ready``
      - out
      - 1
-     - advance notice that the slice can take descriptors
+     - advance notice that the slice can take descriptors (see Advance
+       notice between top and slice)
    * - ``ds_desc``
      - in
      - 57
@@ -241,19 +242,8 @@ uses ``dec_handle[12j+11:12j]`` and ``dec_count[4j+3:4j]``. The ``eg_`` and
    * - ``dec_valid``
      - out
      - 2
-     - a decrement on link ``j``
-   * - ``dec_ready``
-     - in
-     - 2
-     - advance notice that the top can take decrements on link ``j``
-   * - ``dec_handle``
-     - out
-     - 24
-     - handle, 12 bits a link
-   * - ``dec_count``
-     - out
-     - 8
-     - decrement, 1 to 8, 4 bits a link
+     - writes retired by the slice in this cycle, thermometer coded: 01 for
+       one, 11 for two
    * - ``rg_valid``
      - in
      - 1
@@ -303,10 +293,10 @@ uses ``dec_handle[12j+11:12j]`` and ``dec_count[4j+3:4j]``. The ``eg_`` and
      - 4 each
      - the slice's four chains
 
-The ``ds_`` and ``rg_`` inputs and ``dec_ready`` come from top registers,
-and ``ds_ready``, the ``dec_`` outputs, ``rg_done`` and ``rg_rdata`` from
-slice registers. ``scan_out`` is tied to 0 in the RTL, and the chains are
-stitched after placement.
+The ``ds_`` and ``rg_`` inputs come from top registers, and ``ds_ready``,
+``dec_valid``, ``rg_done`` and ``rg_rdata`` from slice registers.
+``scan_out`` is tied to 0 in the RTL, and the chains are stitched after
+placement.
 
 Link rules
 ==========
@@ -329,17 +319,18 @@ Latency and throughput
 A descriptor captured by the ingress register at edge 0 leaves on each
 member port with ``eg_valid`` high in cycle 6, provided the port has no
 backlog, no retry pending and its egress register is empty or departing. The
-engine accepts one descriptor a cycle while nothing downstream is stopped
-and no group-table access is in progress. Under sustained retries it
-accepts fewer (*Bise-MRE specification, Sustained throughput*). A descriptor
-whose group has no members is sent to no port. The free links have no specified latency.
+engine accepts one descriptor a cycle while ``in_ready`` is high, and
+``in_ready`` falls only for the causes listed under Backpressure. A
+descriptor whose group has no members is sent to no port. The free links
+have no specified latency.
 
 Egress and acknowledgement
 --------------------------
 
 Each port numbers its descriptors with 8-bit sequence numbers, from 0 after
 each core reset and modulo 256. A port holds at most 128 descriptors that are
-sent or waiting and not yet retired.
+sent or waiting and not yet acknowledged. An entry is freed when it is
+acknowledged, and the replay buffer is read only to send.
 
 The link partner is a go-back-N receiver, and the port relies on it as
 follows.
@@ -362,77 +353,132 @@ follows.
 The port keeps ``ack_ptr`` (oldest unacknowledged) and ``high_ptr`` (one past
 the highest sequence number sent since reset). An acknowledgement is in the
 window when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
-In the window, it acknowledges all entries before ``ack_seq``. An
+In the window, it acknowledges and frees all entries before ``ack_seq``. An
 acknowledgement outside the window is dropped, changes nothing, and counts in
 ``ACK_DROP``.
 
 An acknowledgement in the window restarts sending at ``ack_seq`` in two
-cases: it carries ``ack_retry``, or ``ack_seq`` lies past every entry that
-the port has already taken for sending (the one in its egress register, its
-prefetch buffer and a read in flight). Only the first counts in ``RETRY``, and
-it counts whether or not there is anything to send again. The second case
-arises after a retry, when the partner acknowledges original copies that it
-received before the resent ones. Without it the port would go on sending
-entries that have already retired.
+cases: it carries ``ack_retry``, or it acknowledges an entry that the port
+has not yet taken for sending, that is, one that is neither in its egress
+register nor in its prefetch buffer nor in a read in flight. Only the first
+counts in ``RETRY``, and it counts whether or not there is anything to send
+again. The second case arises after a retry, when the partner acknowledges
+original copies that it received before the resent ones. Without it the
+port would go on to send entries that have already been freed. An
+acknowledgement in the window that does not restart sending leaves the
+order unchanged, so acknowledged entries that the port had already taken
+still leave and the partner discards them.
 
 After the edge at which a restarting acknowledgement is transferred, at most
-two descriptors of the old stream are transferred, the one in the egress
-register first and the next in sequence after it. With ``ack_retry`` set only
-the one in the egress register leaves, so counting a descriptor transferred
-at the same edge as the acknowledgement there are again at most two. The
-entries from ``ack_seq`` on then follow in order, one a cycle while
-``eg_ready`` is high. An acknowledgement in the window that does not restart
-sending leaves the order unchanged, so acknowledged entries that the port had
-already taken still leave and the partner discards them.
-
-Each acknowledged entry is retired once, in sequence order, and yields one
-decrement of its handle, except as described under Errors. A resent
+one descriptor of the old stream is transferred when it carries
+``ack_retry``, and at most two when it does not. They leave in their old
+order, the one in the egress register first. The entries from ``ack_seq`` on
+then follow in order, one a cycle while ``eg_ready`` is high. A resent
 descriptor keeps its sequence number and its data.
 
-Free links
-----------
+Retry
+-----
 
-A handle is offered on free link ``handle[1:0]`` once its count reaches zero.
-Each handle accepted on ``in_`` is returned exactly once, unless it was
-lost to a poisoned retirement or a count fault (see Errors) or to a core
-reset. On one link, handles leave in the order in which their counts reached
-zero.
+A retry is an acknowledgement with ``ack_retry`` high. Let it be transferred
+in cycle ``c`` (``ack_valid``, ``ack_ready`` and ``ack_retry`` high). The
+port starts the read of entry ``ack_seq`` at the next edge, before it checks
+the window. If the retry is in the window and the egress register is empty
+in cycle ``c + 1`` or its descriptor is transferred at edge ``c + 2``, the
+entry ``ack_seq`` is on the ``eg_`` pins in cycle ``c + 2``, a turnaround of
+2 cycles. Otherwise the descriptor in the egress register stays until it is
+transferred, and entry ``ack_seq`` follows it without a gap. The 2 cycles are
+specified for a retry that meets no pending restart without ``ack_retry``. A
+retry that meets such a restart may take longer, and its entries still
+leave in the order given above. A retry whose ``ack_seq`` is the next number
+still to be written resends nothing, and later descriptors leave as they
+are issued.
+
+Each retry restarts sending at its own ``ack_seq``, whether or not the
+entries of an earlier retry are still being sent. A retry transferred in the
+cycle after another takes the read port from the first one's second entry,
+so the resent entries stream one a cycle only from the second retry's
+first entry on. The first retry's first entry may then still leave, as the
+one old descriptor allowed.
+
+A retry outside the window is dropped and counted in ``ACK_DROP``. The read
+that it started is discarded, the egress register keeps its descriptor and
+loads nothing at edge ``c + 2``, and sending then goes on in order. The
+sending read that the retry displaced is made again two edges later. A
+dropped retry therefore costs the egress link one cycle, or two when the
+port sends straight from replay reads with nothing waiting in its prefetch
+buffer.
+
+Retirement and frees
+--------------------
+
+A write with members retires once every member port has acknowledged its
+descriptor and every older write with members has retired, so writes retire
+in the order in which the engine took them. Each retirement is one decrement
+of the handle's count by the full member count, which brings it to zero and
+frees the handle. A descriptor sent with ``eg_poison`` retires like any
+other (see Errors). A write without members is freed by its set, as soon as
+the count bank takes the set, and thus ahead of older writes that are
+still outstanding.
+
+A freed handle is offered on free link ``handle[1:0]``. On one link, handles
+leave in the order in which their counts reached zero, which for writes with
+members is the order in which the writes were taken. Across the four links
+the order is free. Each handle accepted on ``in_`` is returned exactly once,
+unless it was issued again before it was freed (see Errors) or it was lost
+to a core reset.
 
 Each bank holds up to nine freed handles, eight in a queue and one in the
-``fr_`` output register, so ``fr_ready`` may stay low for a while without
-loss. The bank reserves a place for every handle that may still be freed:
-those in its update stages and those of the writes between the ingress
-register and the bank, one write that may be accepted in the current cycle
-included. It takes a decrement from its queue only when one more free still
-fits, and it lets ``in_ready`` rise only when two more fit. A stalled free
-link therefore stops decrements first and then the ingress.
+``fr_`` output register. The bank reserves a place for every handle that may
+still be freed: the handles it holds, those in its update stages, and those
+of the writes between the ingress register and the bank, one write that may
+be accepted in the current cycle included. It takes a decrement only when
+the reserve plus one fits in these places, and it lets ``in_ready`` rise
+only when the reserve plus two fits.
+
+Backpressure
+------------
+
+``in_ready`` falls when any slice's ``ds_ready`` is low, when the top order
+FIFO of 256 writes has fewer than seven places free, when a count
+bank cannot keep its reserve of frees, while a group-table access is in
+progress, and during the count-bank clear after a core reset.
+
+Retirement in order ties the engine's progress to its slowest member. A port
+whose egress link stalls holds the oldest write of which it is a member. Its
+replay buffer fills with its own later writes, and the slice order FIFO
+fills behind that write. Either one lowers the slice's ``ds_ready``, so
+``in_ready`` falls for all ports within about 250 writes, or sooner when the
+stalled port is a member of most of them.
+
+A free link whose ``fr_ready`` stays low fills its bank. The bank lowers
+``in_ready`` for all ports when it holds about eight handles, before it
+stops taking decrements, and its bank queue then fills. Retirement at the
+top stops at the next write of that bank, which holds the other banks'
+retirements behind it until the top order FIFO fills.
+
+No word is lost in either case. Once the stalled link moves again, every
+link resumes and the handles held back are returned.
 
 Advance notice between top and slice
 ------------------------------------
 
-``ds_ready`` and ``dec_ready`` are advance notice. The receiver takes each
-word whose valid is high, whatever the state of ready.
+``ds_ready`` is advance notice. The slice takes each word whose ``ds_valid``
+is high, whatever the state of ``ds_ready``.
 
 * The top puts a word on ``ds_`` in cycle ``t`` only if ``ds_ready`` was high
   in cycle ``t - 6``. Up to six words can therefore arrive after ``ds_ready``
-  first reads low. ``ds_ready`` is high in cycle ``t`` only if in cycle
-  ``t - 2`` every port of the slice held at most 118 entries written and not
-  retired. The ten places left cover every word that can still be written
-  into a replay buffer.
-* The slice puts a word on decrement link ``j`` in cycle ``t`` only if
-  ``dec_ready[j]`` was high in cycle ``t - 2``. Up to two words a link can
-  therefore arrive after ``dec_ready[j]`` first reads low. Each link ends in
-  a buffer of four words at the top. ``dec_ready[j]`` is high in cycle
-  ``t + 1`` only if the words left in that buffer at the end of cycle ``t``,
-  not counting the word arriving in cycle ``t``, plus the number of cycles
-  among ``t - 2``, ``t - 1`` and ``t`` in which ``dec_ready[j]`` was high, is
-  at most three.
+  first reads low.
+* ``ds_ready`` is high in cycle ``t`` only if, in cycle ``t - 2``, every port
+  of the slice held at most 118 entries written and not acknowledged and the
+  slice order FIFO held at most 246 of its 256 writes. The ten places left in
+  each cover every word that can still arrive.
 
-A decrement word carries a count from 1 to 8. The slice merges equal handles
-retired by its ports, and a count above 8 can build up only when a handle is
-reissued before it is freed. Such a count is split into 8 on link 0 and the
-rest on link 1 in one cycle, or, when only link 0 may send, sent as 8 with
-the rest kept for a later word.
+Every word on ``ds_`` enters the slice order FIFO, and its descriptor is
+written into the replay buffer of each member port. The slice retires the
+writes in the order in which it took them, each once every one of its member
+ports has acknowledged it, up to two a cycle, and signals each retirement on
+``dec_valid``. ``dec_valid`` has no ready. The top counts every pulse, and a
+slice can retire only writes that the top order FIFO still holds.
 
 Slice register bus
 ------------------
@@ -531,7 +577,8 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
      - ``PORT_STATUS``
      - RO
      - [7:0] ``wr_ptr``, [15:8] ``ack_ptr``, [23:16] ``send_ptr``,
-       [31:24] ``high_ptr``, taken in one cycle
+       [31:24] ``high_ptr``, taken in one cycle. ``wr_ptr - ack_ptr`` is the
+       number of entries held.
    * - 4i + 1
      - ``ACK_DROP``
      - RO, write clears
@@ -543,7 +590,8 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
    * - 4i + 3
      - ``ECC``
      - RO, write clears
-     - [15:0] corrected reads, [31:16] uncorrectable reads, 16 bits each
+     - [15:0] corrected reads, [31:16] uncorrectable reads, 16 bits each,
+       reads for sending only (see Errors)
    * - 0x20
      - ``ERR_INJECT``
      - RW
@@ -552,12 +600,12 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
    * - 0x21
      - ``POISON_LOG``
      - RO, write clears
-     - bit 31 valid, [18:16] port, [7:0] sequence number of the most recent
-       poisoned retirement. Other bits read 0.
+     - bit 31 valid, [18:16] port, [7:0] ``eg_seq`` of the most recent
+       descriptor transferred with ``eg_poison`` high. Other bits read 0.
 
-A slice register write takes effect one edge after ``rg_done``. A poisoned
-retirement in that cycle is logged and the clear is lost. When ports of one
-slice log in the same cycle, the lowest port is kept.
+A poisoned descriptor transferred at the edge at which ``rg_done`` rises for
+a write to ``POISON_LOG`` is logged, and the clear is lost. When ports of one
+slice transfer poisoned descriptors at one edge, the lowest port is logged.
 
 The group table is an SRAM. Its contents are unknown at power-up, so the
 groups in use must be written before any descriptor names them, and they are
@@ -576,7 +624,8 @@ Errors are counted and do not stop traffic.
      - Outcome
      - Counted in
    * - set on a non-zero count
-     - the count is overwritten with the new member count
+     - the count is overwritten with the new member count (see Handle
+       issued twice)
      - ``SET_NONZERO``
    * - decrement larger than the count
      - the count is left at zero and nothing is freed
@@ -585,29 +634,69 @@ Errors are counted and do not stop traffic.
      - no port gets the descriptor, the handle is freed on its free link
      - ``EMPTY_GROUP``
    * - single-bit error on a replay read
-     - corrected, the descriptor or handle is used as corrected
+     - corrected, the descriptor is sent as corrected
      - ``ECC`` [15:0] of the port
-   * - double error on a read for sending
-     - sent with ``eg_poison`` high, ``eg_desc`` as read
-     - ``ECC`` [31:16] of the port
-   * - double error on a read for retirement
-     - the entry retires with no decrement, and the engine does not free its
-       handle
-     - ``ECC`` [31:16], ``POISON_LOG``
-   * - acknowledgement outside the window
+   * - double error on a replay read
+     - sent with ``eg_poison`` high and ``eg_desc`` as read. The entry
+       retires when it is acknowledged and the handle is freed as usual.
+     - ``ECC`` [31:16] of the port, ``POISON_LOG`` when transferred
+   * - acknowledgement outside the window, with or without ``ack_retry``
      - dropped
      - ``ACK_DROP`` of the port
 
-Each replay read whose data goes to the prefetch buffer or to retirement
-and finds an error is counted, so an entry read more than once is counted
-more than once. A read still in flight when a restart takes effect is
-discarded and not counted. An entry that had already reached the prefetch
-buffer was counted, even if the restart then discards it. A retirement that
-takes its handle from the handle window (the entry is among the newest 16
-written) reads no replay data and always sends its decrement. A set of zero on a non-zero count counts in
-both ``SET_NONZERO`` and ``EMPTY_GROUP`` and frees the handle. A handle left
-behind by a poisoned retirement must be reclaimed by the buffer manager from
-``POISON_LOG``, which holds only the most recent one.
+The replay buffer is read only for sending. Retirement reads no replay data,
+so a replay error never changes a count or a free. Each read whose data goes
+to the egress register or the prefetch buffer and finds an error is counted,
+so an entry read more than once is counted more than once. A read still in
+flight when a restart takes effect is discarded and not counted. An entry
+that had already reached the prefetch buffer was counted, even if the
+restart then discards it, and it is logged in ``POISON_LOG`` only if it is
+transferred. The read that a retry starts before its window check is counted
+only when its data is used, that is, when the retry is in the window and the
+read did not meet the write of its row. A poisoned entry stays poisoned, so
+a retry that covers it sends it with ``eg_poison`` again.
+
+A set of zero on a non-zero count counts in both ``SET_NONZERO`` and
+``EMPTY_GROUP`` and frees the handle.
+
+Handle issued twice
+-------------------
+
+The buffer manager must not issue a handle again before it has taken it back
+on a free link. If it does, the outcome depends on whether the first write's
+decrement reaches the count bank before the second write's set. The first
+write has ``n`` members and the second ``m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Handle
+     - Counted in
+   * - decrement before the set
+     - returned twice, once for each write
+     - nothing, or ``EMPTY_GROUP`` when ``m`` is 0
+   * - set before the decrement, ``m`` = 0
+     - freed once, by the set, before the first write's members have all
+       acknowledged
+     - ``SET_NONZERO``, ``EMPTY_GROUP`` and ``UNDERFLOW``, 1 each
+   * - set before the decrement, ``m`` = ``n``
+     - freed once, by the first write's decrement, before the second write's
+       members have all acknowledged
+     - ``SET_NONZERO`` and ``UNDERFLOW``, 1 each
+   * - set before the decrement, 0 < ``m`` < ``n``
+     - never freed
+     - ``SET_NONZERO`` 1, ``UNDERFLOW`` 2
+   * - set before the decrement, ``m`` > ``n``
+     - never freed
+     - ``SET_NONZERO`` and ``UNDERFLOW``, 1 each
+
+In the cases with the set first, the set overwrites the count ``n`` with
+``m``, and each of the two decrements, of ``n`` and then of ``m``, takes what
+is left. No register names a handle that is not freed. The counters show
+that a handle was issued twice, and the buffer manager must then reclaim the
+handle itself.
 
 Error injection
 ---------------
@@ -615,13 +704,13 @@ Error injection
 A write to ``ERR_INJECT`` with bit 0 set arms an injection in that slice. The
 next replay write of the chosen port then flips codeword bit POS, or bits POS
 and (POS + 1) mod 64 when bit 4 is set, and the arm bit clears. Only the
-replay copy is corrupted. The handle window, the copy sent by bypass and the
-copy that enters the prefetch buffer straight from the issue register stay
-clean. The error shows only when the entry is read from the replay buffer:
-when it is sent again after a restart, when it is sent from a backlog that
-it joined behind entries not yet read, or when it retires after 16 newer
-entries have been written. Bit positions follow the SEC-DED code of
-*Bise-MRE specification, Memories*.
+replay copy is corrupted. The copy sent by bypass, the copy that enters the
+prefetch buffer straight from the issue register and a retry's first entry
+taken from the issue register stay clean. The error shows only when the
+entry is read from the replay buffer: when it is sent again after a restart,
+or when it is sent from a backlog that it joined behind entries not yet
+taken for sending. Bit positions follow the SEC-DED code of *Bise-MRE
+specification, Memories*.
 
 Requests that meet
 ==================
@@ -633,41 +722,47 @@ Requests that meet
    * - Case
      - Outcome
    * - two accepted writes with one handle before it is freed
-     - The buffer manager must not do this. If it does, the second set
-       overwrites the count and counts in ``SET_NONZERO``. The handle is
-       freed when the overwritten count reaches zero, which can be before
-       all copies are acknowledged, and later decrements count in
-       ``UNDERFLOW``.
+     - The buffer manager must not do this. The outcome is given under
+       Handle issued twice.
+   * - acknowledgements of one write on several of its member ports, at one
+       edge or at different edges
+     - The order is free. The write retires once the last of them is
+       transferred and every older write with members has retired.
+   * - a write whose members have all acknowledged while an older write
+       with members is outstanding
+     - It waits. Its handle is freed after the older write's handle, or on
+       another free link in any order.
+   * - a write without members while older writes are outstanding
+     - Its handle is freed by its set, ahead of the older writes.
+   * - two retiring writes whose handles share a count bank, in one cycle
+     - Both enter the bank queue in the order the writes were taken, and the
+       bank performs them in that order.
+   * - a retiring write whose bank queue is full
+     - It waits, and every younger write waits behind it, whatever its bank.
    * - a set and a decrement for one bank in one cycle
      - The set is performed and the decrement waits in the bank queue.
    * - two updates to one count-bank row in consecutive cycles, any slots
      - The second takes the row from the row register. The result is as
        if they were performed one after the other.
-   * - equal handles on several decrement links, or a decrement of a handle
-       that is already waiting
-     - Merged into one update whose count is the sum, except that a waiting
-       entry at the head of its queue takes no merge and the later
-       decrement follows as an update of its own. Within a slice, equal
-       handles retired by several ports are merged likewise while their
-       entry has not yet been sent. The resulting count is the same in
-       every case.
    * - a group-table read or write against ingress lookups
      - ``in_ready`` falls first. Writes accepted before ``reg_req``
        rises use the old bitmap, and writes accepted after ``reg_ack``
        rises use the new one. The writes in between use the old bitmap up to
        one point and the new one after it.
-   * - a sending read (retry or backlog) and a retirement read on one port
-     - Sending goes first while the prefetch buffer has room, counting reads
-       in flight, and retirement takes the idle cycles. A retry streams one
-       descriptor a cycle.
+   * - a retry on the ``ack_`` pins and a sending read on one port
+     - The retry's read goes first. The sending read is made at a later
+       edge, and the entries still leave in order.
    * - a read and a write of one replay entry
-     - never at one edge, since an entry is readable from the cycle after
-       its write
+     - Never at one edge, except for the read that a retry on the acknowledge
+       pins starts before any check. Its data is then discarded, and the
+       entry is taken from the issue register.
    * - a retry while the egress register holds a descriptor
      - That descriptor leaves first, then the entries from ``ack_seq``.
-   * - a retry while an earlier retry is still being sent
-     - Sending restarts from the new ``ack_seq``.
-   * - after a retry, an acknowledgement past every entry taken for sending
+   * - a retry while an earlier retry is still being sent, or in the cycle
+       after one
+     - Sending restarts from the new ``ack_seq`` (see Retry).
+   * - after a retry, an acknowledgement that frees an entry not yet taken
+       for sending
      - Sending restarts at ``ack_seq`` as for a retry, and ``RETRY`` does
        not count it.
    * - after a retry, an acknowledgement that falls among the entries
@@ -675,7 +770,8 @@ Requests that meet
      - Those entries leave in order and the partner discards the ones below
        ``ack_seq``.
    * - an acknowledgement outside the window
-     - dropped and counted in ``ACK_DROP``, with or without ``ack_retry``
+     - dropped and counted in ``ACK_DROP``. With ``ack_retry`` its read is
+       discarded and the egress loses one or two cycles (see Retry).
    * - a counter event and a write that clears the counter, in one cycle
      - The event is counted after the clear (see Registers).
    * - a register read of a value that changes during the access
@@ -684,8 +780,8 @@ Requests that meet
      - The injection uses the old setting, and the written setting replaces
        it, armed if bit 0 is set. A replay write after that edge uses the
        written setting.
-   * - a poisoned retirement and a write that clears ``POISON_LOG``
-     - The retirement is logged (see Registers).
+   * - a poisoned transfer and a write that clears ``POISON_LOG``
+     - The transfer is logged (see Registers).
    * - a register access during the count-bank clear
      - performed normally, and ``STATUS`` bit 0 reads 1
    * - a register access while ``rst_n`` is asserted
@@ -720,20 +816,27 @@ reset.
      - third ``reg_clk`` edge
 
 Inside the engine, a slice in reset holds ``ds_ready``, ``dec_valid`` and
-``rg_done`` low, and the top holds ``ds_valid``, ``rg_valid`` and
-``dec_ready`` low.
+``rg_done`` low, and the top holds ``ds_valid`` and ``rg_valid`` low. The
+slices enter and leave reset one edge after the top.
 
 Core reset alone
 ----------------
 
 ``rst_n`` resets the whole ``clk`` domain: pointers, queues, counters, slice
-registers, error injection and the poison log. The group table keeps its
-contents. All links restart at sequence number 0, so the link partners must
-be reset with ``rst_n``. The engine forgets the handles it holds, and the
-buffer manager must reclaim, whenever ``rst_n`` is asserted, every handle it
-has sent on ``in_`` and not received back on ``fr_``. A transfer that
-completes on any link after ``rst_n`` falls is void on both sides. After the
-reset the engine frees no handle that it took before it.
+registers, error injection and the poison log. The slice and top order FIFOs
+are emptied, the ports' acknowledged counts and the slices' retired counts
+return to zero, the bank queues and free queues are emptied, and the count
+banks are cleared after the release. The group table keeps its contents.
+
+Every write in flight is dropped, wherever it is: between the ingress and the
+slices, in a replay buffer, sent and not acknowledged, acknowledged and not
+retired, or retired and not yet freed. No descriptor taken before the reset
+is sent after it. All links restart at sequence number 0, so the link
+partners must be reset with ``rst_n``. The engine forgets the handles it
+holds, and the buffer manager must reclaim, whenever ``rst_n`` is asserted,
+every handle it has sent on ``in_`` and not received back on ``fr_``. A
+transfer that completes on any link after ``rst_n`` falls is void on both
+sides. After the reset the engine frees no handle that it took before it.
 
 A register access that the core had not finished is performed again once the
 core is out of reset, provided ``reg_req`` is still high. A group write
@@ -768,6 +871,8 @@ Edges are counted from the first ``clk`` edge after ``rst_n`` rises.
      - Each slice's reset input, driven from a top register, rises.
    * - 6
      - ``ack_ready`` rises.
+   * - 7
+     - ``ds_ready`` of each slice rises.
    * - 5 to 132
      - The four count banks write zero to all 128 rows, one a cycle.
        ``STATUS`` bit 0 reads 1 until edge 132, and ``in_ready`` is low.

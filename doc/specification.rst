@@ -315,7 +315,9 @@ link model (see Model checking) and is not counted as a retry. While a
 restart is pending, any advance asks for another.
 
 The retry turnaround, from a retry on the ``ack_`` pins to the resent entry
-on the ``eg_`` pins, is 2 cycles. A retry reads its first entry at the next
+on the ``eg_`` pins, is 2 cycles when the egress register is free and no
+restart is pending. A retry that meets a pending restart without retry may
+take longer, with the same order of resent entries. A retry reads its first entry at the next
 edge. In cycle ``c``, when ``ack_valid``, ``ack_ready`` and ``ack_retry`` are
 high, the read address is ``ack_seq[6:0]`` from the pins, and the read takes
 the read port at edge ``c + 1`` ahead of every other read and before the
@@ -351,8 +353,11 @@ resend on.
 
 A retry outside the window is dropped and counted in ``ACK_DROP``. Its read
 data and the read of ``ack_seq + 1`` are discarded, and the egress register
-and prefetch buffer keep their contents. It costs the egress one cycle and
-the read port at most one sending read. A restart without ``ack_retry`` has
+and prefetch buffer keep their contents. It costs the read port at most one
+sending read, and the egress one cycle, or two when the port was streaming
+from the replay buffer with an empty prefetch buffer, since the early read
+displaces a sending read and no read starts while the retry is in the
+acknowledgement register. A restart without ``ack_retry`` has
 no early read and acts in the cycle after the acknowledgement register, so
 its first entry is on the ``eg_`` pins in cycle ``c + 3`` at the earliest. The
 window arithmetic stays off the pointers and the clock-gate enables.
@@ -404,9 +409,10 @@ In-order retirement ties the engine's progress to its slowest member. A
 port whose egress stalls holds the oldest write that it is a member of, and
 within about 250 writes the slice and top order FIFOs fill behind it and
 ``in_ready`` falls for all ports, where the first architecture went on with
-the other ports. In the same way a stalled free link fills its bank queue,
-and the next write of that bank at the head of the top order FIFO holds the
-other banks' retirements too.
+the other ports. A stalled free link stops ``in_ready`` sooner, once its
+bank holds the free queue's reserve (see Count banks), and its bank queue
+then fills, so that the next write of that bank at the head of the top order
+FIFO holds the other banks' retirements too.
 
 The slice's counts can't run past its FIFO, because a port acknowledges only
 entries of writes that the FIFO still holds, and the top's counts can't run
