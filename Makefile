@@ -69,3 +69,4 @@ include scripts/checks.mk
 include scripts/netlist_sims.mk
 include tools/flat_timing.mk
 include scripts/flat.mk
+include handoff.mk
