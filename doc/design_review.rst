@@ -221,9 +221,101 @@ cases after the plan was fixed.
        retirements per decrement word against 2.0 needed), and the count
        banks saturate.
      - serious
-     - None yet. Retirement in slice order, with one decrement per write
-       and slice, reaches 0.846 to 0.922 in the model and changes the
-       architecture, so it is a proposal for review. No configuration
-       reaches one write a cycle under the specified retry timing.
-     - ``workload`` (0.478 writes a cycle), the performance model's runs
-       (*Bise-MRE specification, Sustained throughput*)
+     - The second architecture: retirement in issue order with one
+       decrement of the full count a write, entries freed at
+       acknowledgement, and a retry turnaround of 2 cycles. It replaces the
+       handle window of R1 and the coalescer and decrement merge.
+     - ``workload`` (one write a cycle, ``FIGURE writes_per_cycle``), the
+       performance model's second mode (*Bise-MRE specification, Sustained
+       throughput*)
+
+The second architecture was reviewed in the same way before its RTL was
+written: the requirements and the changed specification, worked through
+concrete cases by a reader who had no part in the change. Its findings:
+
+.. list-table:: Findings on the second architecture
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The link model still held the first architecture, and no model
+       covered the order FIFOs, their counts and the bank queue that takes
+       two decrements in one cycle.
+     - serious
+     - The link model follows the new port; a new order model and the
+       count-bank model with a 2-entry queue taking two pushes a cycle.
+     - ``make model``: ``link``, ``link_window``, ``order``, ``count_bank``
+       and their expected failures
+   * - A2
+     - Two retries in consecutive cycles: the second one's read from the
+       pins and the first one's read of ``ack_seq + 1`` both want the read
+       port at one edge. With the second retry outside the window, a
+       bookkeeping that assumed the first one's read would send another
+       entry's data under ``eg_seq`` 41.
+     - serious
+     - A retry on the pins takes the read port over every other read; the
+       fetch pointer follows the reads actually made and a displaced read
+       goes later.
+     - ``retry`` (consecutive retries, foreign and repeated), link model
+   * - A3
+     - A restart without retry and a retry take effect at one edge, and the
+       specification gave no priority, so the retry could cost 4 cycles
+       instead of 2. No data fault: the rows involved can't be rewritten
+       that soon.
+     - minor
+     - The turnaround of 2 cycles is stated for a retry that finds the
+       egress register free and no restart pending. A retry that meets a
+       pending restart without retry may take longer; order and data stay
+       right, which the link model checks with restarts of both kinds in
+       any order.
+     - link model, ``retry``
+   * - A4
+     - One port a member of all 256 writes in the slice order FIFO
+       acknowledges them all while another member of the oldest stalls. Its
+       count reaches 256, which an 8-bit count would wrap to 0, crediting
+       every later write one place late.
+     - minor
+     - The ports' and slices' counts are 9 bits wide.
+     - ``backpressure`` (a port in every write, another stalled until the
+       order FIFO fills), order model
+   * - A5
+     - A handle issued twice before it is freed: the first write's
+       decrement of its full count underflows the second count, and the
+       handle is not freed.
+     - minor
+     - The outcome is specified in *Bise-MRE interface*: counted in
+       ``SET_NONZERO`` and ``UNDERFLOW``, and left to the buffer manager.
+     - ``limits``
+   * - A6
+     - A stalled egress port holds the oldest write it belongs to, and
+       within about 250 writes both order FIFOs fill and ``in_ready`` falls
+       for all ports. A stalled free link holds the other banks' retirements
+       behind the next write of its bank.
+     - minor
+     - Specified as the cost of in-order retirement; nothing is lost and
+       every link resumes.
+     - ``backpressure`` (a long port stall and a free link stall)
+   * - A7
+     - The requirements' plan of the slice has retirement and retry share
+       the read port and a coalescer merging same-handle retirements; the
+       design has no retirement read.
+     - serious
+     - The departure and its reason are written in the specification,
+       Retirement in issue order: the slice's retirement merges a write's
+       retirements by its ports and returns up to two a cycle; the handle
+       is kept at the top, so no read is needed.
+     - the specification; ``workload``
+   * - A8
+     - The specification still carried first-architecture figures and
+       names: the throughput target stated as missed, the decrement merge's
+       cells, ``dec_ready`` in the slice budgets, the north pin count, a
+       section name in the link model's text, and handles said to return in
+       write order across links and for empty groups.
+     - minor
+     - Corrected in the specification.
+     - reading of the specification

@@ -27,21 +27,23 @@ Engine port ``p`` is port ``p % 8`` of slice ``p / 8``.
    * - ``mre_slice``
      - eight ports with their replay buffers, the slice order FIFO and its
        retirement, slice registers
-     - 26,000 / 26,418
+     - 26,000 / 23,256
      - 8 x ``fakeregfile_128x64``
    * - ``mre_top``
      - ingress, group table, issue, top order FIFO and its retirement, four
        count banks, register port
-     - 14,000 / 16,278 (top logic)
+     - 14,000 / 15,553 (top logic)
      - 1 x ``fakeram_256x128``, 4 x ``fakeregfile_128x64``
    * - engine
      - top and four slices
-     - 118,000 / 121,950
+     - 118,000 / 108,577
      - 37
 
-The synthesized counts are those of the placement runs ``slice_place_09``
-and ``top_place_01`` in the runs table. Of the top's cells, the decrement
-merge takes about 10,900 and each count bank about 700. The ports,
+The synthesized counts are those of the second architecture (runs
+``slice_route_06`` and ``top_route_05`` in the runs table). The slice order
+FIFO adds 2,048 flops to each slice and the top order FIFO 5,632 to the top,
+in place of the handle windows, the coalescers and the decrement merge; the
+first architecture synthesized to 26,418 and 16,278 cells. The ports,
 registers, link rules and reset behaviour seen from outside are specified in
 *Bise-MRE interface*.
 
@@ -813,6 +815,13 @@ The slice outline follows from its area at 53% utilization.
 
 The placed column is the first placement of the full-size slice (26,418
 cells from synthesis, 29,073 after placement with scan flops and repair).
+The utilization target of 53% is this placed figure: standard cells, taps
+and memories over the core, after placement and before the clock tree and
+hold repair. The second architecture's slice, with the same outline, places
+at 49.4% and routes at 51.8% (run ``slice_route_06``), because its logic is
+smaller than the first one's. The outline was kept, since its width is set
+by the row of replay buffer pairs and its height by the rows of port logic
+on either side.
 At an aspect ratio of 1.3 its core gives about 129.6 x 99.7 um. The width
 is set to an odd multiple of 0.024 um and the height to whole rows of
 0.27 um, with a margin of one row of taps at the south and north edges,
@@ -1072,12 +1081,19 @@ its load follows the egress load: the model measures 0.79 reads a cycle on
 the busiest port and 0.59 on average at T = 2. The first architecture's
 budget of 0.85 reads a cycle was set for retirement reads, which are gone.
 
-The testbench's partner first drew the one-in-ten chance only on first
-transmissions that arrived in order, so a descriptor whose first
-transmission the partner discarded while waiting for a resend was never
-retried, and 7% of first transmissions were retried rather than 10%. It now
-keeps such a draw for the next first transmission that arrives in order, as
-the model's partner does, so that one first transmission in ten is retried.
+The workload is read as follows, in the model and in the testbench alike.
+Every one of the 1,024 groups is programmed with each port a member with
+probability one half, and each write's group is drawn among all of them, so
+that each port receives about half of the writes. Each descriptor is
+acknowledged, cumulatively, after a delay of 2 to 8 cycles drawn on its own,
+and the partner asks for a retry of one first transmission in ten: a draw
+that falls on a first transmission that the partner discards while it waits
+for a resend is kept for the next one that arrives in order. The retry
+request follows the lost descriptor after a delay drawn in the same way. The
+``workload`` run prints each of these figures (``runs/throughput_03.rst``):
+with the RTL it accepts 1.0000 writes a cycle, with 0.1003 of first
+transmissions retried, the busiest port receiving 0.5337 of the writes, and a
+retry turnaround of 2 cycles.
 
 Verification
 ============
@@ -1093,10 +1109,10 @@ control output is unknown after reset.
 Model checking
 ==============
 
-The go-back-N link and the count-bank pipeline are model-checked with
-``make model``, outside CI, by two Murphi models in ``model/murphi``. Each
-verifier is compiled with ``-O2 -mcx16`` and run on four threads under a
-limit of five minutes, and the whole target takes about 170 s.
+The go-back-N link, the retirement in issue order and the count-bank
+pipeline are model-checked with ``make model``, outside CI, by three Murphi
+models in ``model/murphi``. Each verifier is compiled with ``-O2 -mcx16``
+and run on four threads under a limit of five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1109,17 +1125,37 @@ limit of five minutes, and the whole target takes about 170 s.
      - Result
    * - ``link``
      - pass
-     - 1,919,136
-     - 149 s
+     - 449,543
+     - 198 s (one thread)
      - no error, safety and liveness
+   * - ``link_window``
+     - fail
+     - 10
+     - 0 s
+     - descriptor loaded with the wrong handle
+   * - ``order``
+     - pass
+     - see Order model
+     - see Order model
+     - see Order model
+   * - ``order_both``
+     - fail
+     - 17,455
+     - 0 s
+     - slice retired a write before every member acknowledged it
+   * - ``order_bank``
+     - fail
+     - 340,263
+     - 6 s
+     - bank queue overflow
    * - ``count_bank``
      - pass
-     - 130,496
-     - 14 s
-     - no error
+     - 50,880
+     - 33 s
+     - no error, safety and liveness
    * - ``count_bank_slots``
      - fail
-     - 56
+     - 121
      - 0 s
      - update used undefined SRAM data
    * - ``count_bank_slots_value``
@@ -1128,99 +1164,113 @@ limit of five minutes, and the whole target takes about 170 s.
      - 0 s
      - count differs from sets minus decrements
 
-The two expected failures are the count-bank model with the bypass matched
-on handle instead of row, once with undefined SRAM data flagged and once
-with it taken as a free value. The target requires both the failure and its
+Each expected failure is a variant of its model with one rule broken, made
+by the target itself, and the target requires both the failure and its
 message.
 
 Link model
 ----------
 
 The link model holds one port cycle by cycle, with the partner acting
-between clock edges. It contains the issue register and replay write, a
-replay buffer of 4 entries in a sequence space of 8 values, a read port of
-one cycle shared by sending and retirement reads, a handle window of 2
-entries, the prefetch buffer of depth 2, the bypass, the egress register,
-the acknowledgement register, the five pointers, one retirement register
-toward the coalescer with a free room signal, a descriptor link and an
-acknowledgement link of one word each, foreign acknowledgements and the
-partner. Each copy carries its entry's sequence number modulo 16 in place of
-a handle, so a stale, aliased or misplaced copy differs from the right one.
+between clock edges, and follows the port's RTL signal for signal. It
+contains the issue input and replay write, the issue register, a replay
+buffer of 4 entries in a sequence space of 8 values, a read port of one cycle
+shared by the retry read from the ``ack_`` pins, the read of ``ack_seq + 1``
+and the sending reads, the prefetch buffer of depth 2 indexed by ``seq[0]``,
+the bypass, the egress register, the acknowledgement register, and the
+registered restart with its first-entry flags. Beside these it holds the
+pointers, the registered ``ack_advance``, and the slice's retirement for
+this port as a count with its place in an order FIFO of depth 4, a
+descriptor link and an acknowledgement link of one word each, foreign
+retries and the partner. Each copy carries its entry's sequence number
+modulo 16 in place of a descriptor, so a stale, aliased or misplaced copy
+differs from the right one. A read of a row written at the same edge, or of
+a freed entry, returns no value.
 
 It checks that the partner takes only the expected number with the right
-data, that no genuine acknowledgement is dropped and no foreign one taken,
-that entries retire once, in order, only after the partner received them and
-with the handle written, that no replay write lands on an unretired entry,
-that no data read at the edge of its entry's write is used, that the prefetch
-buffer never overflows, and the pointer order ``ret <= ack <= high <= wr``
-with ``send_ptr`` and the partner's expected number between ``ack_ptr`` and
-``high_ptr``. Liveness, that retirement always goes on, is checked as a
-state from which retirement can always be reached, with every choice that is
-enabled infinitely often assumed to be taken.
+data and that the egress register loads only the right data for its number,
+that no read data that met a write of its row is used, that no genuine
+acknowledgement is dropped and no foreign one taken, and that entries are
+freed once, at acknowledgement, and never overwritten before it. Every
+acknowledged entry must be counted exactly once and retire in order, only
+after the partner received it. After the edge that captures a restarting
+acknowledgement, at most one old descriptor may leave with ``ack_retry`` and
+at most two without it, and the descriptors on the ``eg_`` pins must then
+follow in order from ``ack_seq``. The prefetch buffer must never overflow,
+and with the read in flight it must hold exactly the entries from
+``send_ptr`` up to the fetch pointer. Freedom from deadlock is checked as a
+state from which every written entry can always be retired.
 
-It leaves out SEC-DED, poison, error injection, the counters, the coalescer
-beyond its room signal, the ``ds_ready`` notice, reset, more than one port
-and the full sizes. With two words in flight on each link the safety search
-finished clean at 17.7 million states in 439 s, but the liveness proof did
-not end within ten minutes, so the model keeps one word a link.
+It leaves out SEC-DED, poison, error injection, the counters, the
+``ds_ready`` notice and the registered room flag, reset, the other ports,
+the slice's head stage, the full sizes, and foreign acknowledgements without
+``ack_retry`` or inside the window. Loads of free prefetch slots made
+without a push are not modelled.
 
 The writer had to decide:
 
-* A restart taken at an edge blocks the send read, the bypass and the load
-  of the egress register at that edge.
-* ``high_ptr`` advances when the send point passes it, not at egress
-  departure.
-* ``ret_ptr`` advances when a retirement starts, and the window is judged
-  with ``wr_ptr`` before the edge's issue write.
-* The window rule uses ``ack_ptr`` and ``high_ptr`` before the edge, with one
-  acknowledgement a cycle.
-* The replay depth must divide the sequence space, since a 3-entry model
-  overwrites an unretired entry at the wrap.
-* The partner follows the rules of *Bise-MRE interface, Egress and
-  acknowledgement*, among them a retry request for every damaged or missing
-  descriptor, because the port has no timer.
-* Foreign acknowledgements lie 1 or 3 outside the window. One inside the
-  window cannot be told from a genuine one, and only the reset rule covers
-  it.
+* The ``ack_`` pins of a cycle are chosen with the edge that captures them.
+  A foreign retry lies 1 or 3 outside the window as it stands when the
+  acknowledgement register is checked.
+* A read at the edge that frees its entry returns the entry, because the
+  free only moves ``ack_ptr``.
+* An acknowledgement that does not restart may pass entries already taken,
+  so ``send_ptr`` may lag ``ack_ptr``. Order is therefore checked on the
+  ``eg_`` pins, not at the egress loads.
+* The old descriptors allowed after a restart are the one transferred at the
+  restart edge and the one left in the egress register after it.
+* Registers that the restart overrides are cleared while a restart is
+  pending, because they are never read: ``send_ptr``, the fetch pointer, the
+  prefetch count and a sending read in flight. Outside a restart, the read
+  of ``ack_seq + 1``, the first-entry flags and prefetch entries outside the
+  buffer are cleared.
+* Every state is stored with ``ack_ptr`` at 0, with all numbers shifted
+  alike, because the port behaves the same under such a shift. Without this
+  and the clearing above, the safety search took about 9.7 million states
+  in 413 s on four threads and the liveness proof did not end within ten
+  minutes.
+* The replay depth must divide the sequence space. The partner asks for a
+  retry for every damaged or missing descriptor. A foreign acknowledgement
+  inside the window cannot be told from a genuine one.
 
-The first run found L1, a read of a retired entry. A partner asks twice for
-a retry of entry ``s``, takes the resent ``s`` with ``s + 1`` and ``s + 2``
-behind it, and acknowledges ``s + 3`` behind the second retry.
-The second retry moves ``send_ptr`` back to ``s``, and the acknowledgement
-then moves ``ack_ptr`` past it. The entries below ``s + 3`` retire while
-``send_ptr`` still points into them, and the port reads a retired entry. At
-full size it would then send another entry's data under the old number, or
-X. The fix is the send restart on an acknowledgement past the fetch point
-(see Acknowledgement, retry and retirement), and the model passes with it.
-The ``retry`` testbench run repeats the case at full size and checks that
-``eg_seq`` stays at ``s + 3`` or above after that acknowledgement, apart from
-the old words allowed, that ``s`` to ``s + 2`` retire once each, that
-``eg_desc`` is never X and that ``RETRY`` counts 2.
+Its expected failure, ``link_window``, takes the retry read's entry without
+the window check. From reset, a foreign retry one behind ``ack_ptr`` reads a
+row that was never written, and the egress register takes that data in the
+next cycle. The port's egress valid bit, data select and prefetch keep use
+the window-checked decision for that reason, while its clock-gate enable
+leaves the window out.
+
+The first model of the first architecture found L1, a read of a retired
+entry after two retries of one entry and an acknowledgement past the resend
+(*Bise-MRE design review*). The send restart that mends it (see
+Acknowledgement and restart) is kept, and the ``retry`` testbench run repeats
+the case at full size.
 
 Count-bank model
 ----------------
 
 The count-bank model holds one bank cycle by cycle with 2 rows of 2 slots:
-the set input with priority and values 0 to 3, one decrement a cycle into a
-3-entry queue with merging, the read at edge ``n``, the write at ``n + 1``,
-the row register with its row match, undefined SRAM data for a row written
-at the read edge, and the free on zero. It checks at every update that both
-slots of the row equal the counts kept beside the model, that no undefined
-data is used, that no decrement goes below zero, that a handle is freed only
-while held, once, and with nothing owed, that no merge loses an update, and
-that the queue always drains.
+the set input with priority and values 0 to 3, a bank queue of 2 entries
+that takes a first and a second decrement in one cycle, each of a write's
+full count and without merging, the read at edge ``n``, the write at
+``n + 1``, the row register with its row match, undefined SRAM data for a
+row written at the read edge, and the free on zero. It checks at every
+update that both slots of the row equal the counts kept beside the model,
+that no undefined data is used, that no decrement goes below zero or is
+lost, that a handle is freed only while held, once, and with nothing owed,
+and that the queue always drains.
 
-It leaves out the four banks and their interleaving, the free queue and its
-reservation, the clear after reset, merging across links, the error counters,
-the 6-bit width and two decrements into one queue in one cycle.
+It leaves out the four banks and their interleaving, the free queue (whose
+reservation is a hold on the queue), the clear after reset, the error
+counters and the 6-bit width.
 
-The writer had to decide that a decrement merges only into an entry that
-stays in the queue at that edge, since merging into the leaving head would
-lose it, that the row register is valid only in the cycle after a write,
-that a set enters the read stage at once and the queue waits, that a free
-follows a zero result or a set of zero, and that the environment makes no
-count faults, so a set on a non-zero count and an underflow are asserted
-never to happen.
+The writer had to decide that each handle is owed exactly one decrement of
+its set value after a non-zero set, that the queue's room is judged before
+that edge's pop and a second decrement in one cycle needs room for two, that
+the row register is valid only in the cycle after a write, that a set enters
+the read stage at once and the queue waits, that a free follows a zero
+result or a set of zero, and that the environment makes no count faults, so
+a set on a non-zero count and an underflow are asserted never to happen.
 
 Its two expected failures are finding R2 of *Bise-MRE design review*. The
 ``limits`` testbench run sends updates to handles 0x040 and 0x044 (bank 0,

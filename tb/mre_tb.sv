@@ -106,10 +106,7 @@ module mre_tb;
     .reg_rdata (reg_rdata)
   );
 
-  mre_tb_model model = new();
-
-  // after an accepted retry only the egress register's word may leave before the restart
-  initial model.retry_slack = 1;
+  mre_ref_model model = new();
 
   string test_name = "workload";
   int unsigned seed = 1;
@@ -211,16 +208,34 @@ module mre_tb;
   longint unsigned watch_end;
   int unsigned watch_count;
   bit watch_done;
+  int record_port = -1;
+  longint unsigned record_edge[$];
+  bit [7:0] record_seq[$];
+  longint unsigned record_retry[$];
+  longint unsigned port_transfers[PORTS];
+  longint unsigned link_frees[4];
+  int turn_port = -1;
+  bit turn_armed;
+  bit [7:0] turn_seq;
+  longint unsigned turn_ack;
+  int turn_cycles;
 
   always @(posedge clk) begin
     string text;
     cycle++;
+    model.now = cycle;
     if (!rst_n) begin
       if (!reset_seen)
         model.core_reset();
       reset_seen = 1;
     end else begin
       reset_seen = 0;
+
+      // retry turnaround, from the retry on the ack_ pins to its entry on the eg_ pins
+      if (turn_port >= 0 && turn_armed && eg_valid[turn_port] && eg_seq[8*turn_port +: 8] == turn_seq) begin
+        turn_cycles = int'(cycle - turn_ack);
+        turn_armed = 0;
+      end
 
       for (int p = 0; p < PORTS; p++) begin
         if (!eg_valid[p])
@@ -236,7 +251,12 @@ module mre_tb;
           desc = eg_desc[57*p +: 57];
           seq = eg_seq[8*p +: 8];
           egress_transfers++;
+          port_transfers[p]++;
           egress_edge[p][seq] = cycle;
+          if (p == record_port) begin
+            record_edge.push_back(cycle);
+            record_seq.push_back(seq);
+          end
           if (p == trace_port)
             note($sformatf("port %0d egress seq %0d handle %03h%s", p, seq, desc[11:0], eg_poison[p] ? " poisoned" : ""));
           text = model.egress(p, desc, seq, eg_poison[p]);
@@ -260,10 +280,10 @@ module mre_tb;
               watch_count = 1;
             end else if (watch_count != 0) begin
               watch_count++;
-              if (seq == watch_last) begin
-                watch_end = cycle;
-                watch_done = 1;
-              end
+            end
+            if (watch_count != 0 && seq == watch_last) begin
+              watch_end = cycle;
+              watch_done = 1;
             end
           end
           valid_since[p] = 0;
@@ -278,12 +298,21 @@ module mre_tb;
           text = model.ack(p, ack_seq[8*p +: 8], ack_retry[p]);
           if (text != "")
             fail(text);
+          if (p == record_port && ack_retry[p])
+            record_retry.push_back(cycle);
+          if (p == turn_port && ack_retry[p] && !model.last_ack_dropped) begin
+            turn_armed = 1;
+            turn_seq = ack_seq[8*p +: 8];
+            turn_ack = cycle;
+            turn_cycles = -1;
+          end
         end
       end
 
       for (int b = 0; b < 4; b++) begin
         if (fr_valid[b] && fr_ready[b]) begin
           free_transfers++;
+          link_frees[b]++;
           if ($isunknown(fr_handle[12*b +: 12]))
             fail($sformatf("free link %0d: unknown handle %h", b, fr_handle[12*b +: 12]));
           text = model.freed(fr_handle[12*b +: 12]);
@@ -352,6 +381,8 @@ module mre_tb;
       if (core_run_edges > 8 && $isunknown({in_ready, eg_valid, fr_valid}))
         fail($sformatf("unknown control output after reset: in_ready %b eg_valid %h fr_valid %b", in_ready,
                        eg_valid, fr_valid));
+      if (core_run_edges > 8 && $isunknown({eg_desc, eg_seq, eg_poison, ack_ready, fr_handle}))
+        fail("unknown bits on eg_desc, eg_seq, eg_poison, ack_ready or fr_handle after reset");
       if (clear_timing) begin
         if (in_ready === 1'b1) begin
           clear_timing = 0;
@@ -418,24 +449,24 @@ module mre_tb;
       @(negedge clk);
   endtask
 
-  // every handle back, partners quiet; poisoned handles stay with the engine
+  // every handle back, partners quiet; handles lost to a count fault stay with the engine
   task automatic drain(int unsigned limit = 6000);
     int unsigned waited = 0;
     idle_ingress();
     while (1) begin
       @(negedge clk);
       if (waited % 8 == 0 && u_partners.all_quiet() && model.outstanding() == 0
-          && u_buffers.in_engine == model.held_by_poison())
+          && u_buffers.in_engine == model.held_for_good())
         break;
       if (++waited > limit) begin
-        fail($sformatf("drain: %0d frees owed, %0d handles in the engine (%0d held by poison) after %0d cycles",
-                       model.outstanding(), u_buffers.in_engine, model.held_by_poison(), limit));
+        fail($sformatf("drain: %0d frees owed, %0d handles in the engine (%0d lost to count faults) after %0d cycles",
+                       model.outstanding(), u_buffers.in_engine, model.held_for_good(), limit));
         return;
       end
     end
     cycles(24);
-    if (u_buffers.in_engine != model.held_by_poison())
-      fail($sformatf("drain: %0d handles in the engine, %0d expected", u_buffers.in_engine, model.held_by_poison()));
+    if (u_buffers.in_engine != model.held_for_good())
+      fail($sformatf("drain: %0d handles in the engine, %0d expected", u_buffers.in_engine, model.held_for_good()));
   endtask
 
   // register access
@@ -625,10 +656,17 @@ module mre_tb;
     end
   endtask
 
+  // every group of the table, for traffic spread evenly over the ports
+  task automatic all_groups(int unsigned percent);
+    for (int g = 0; g < GROUPS; g++)
+      define_group(g, random_members(percent));
+  endtask
+
   task automatic partners_default();
     u_partners.ack_min = 2;
     u_partners.ack_max = 8;
     u_partners.retry_permille = 0;
+    u_partners.forget_retries();
     for (int p = 0; p < PORTS; p++) begin
       u_partners.ready_percent[p] = 100;
       u_partners.stall[p] = 0;
@@ -636,6 +674,8 @@ module mre_tb;
     end
     u_buffers.ready_percent = 100;
     u_buffers.stall = 0;
+    for (int b = 0; b < 4; b++)
+      u_buffers.stall_link[b] = 0;
   endtask
 
   // sustained run
@@ -644,25 +684,62 @@ module mre_tb;
     int unsigned offered = 0;
     int unsigned taken = 0;
     int unsigned losses = 0;
+    int unsigned firsts = 0;
+    int unsigned occupancy = 0;
+    int unsigned order_level = 0;
+    int unsigned port_writes[PORTS];
+    int unsigned port_most = 0;
 
     start();
-    random_groups(32, 50);
+    all_groups(50);
     u_partners.retry_permille = 100;
     offer_percent = 100;
     traffic_on = 1;
     cycles(400);
 
     window_start = $realtime;
+    u_partners.clear_delays();
+    u_partners.measuring = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      losses -= u_partners.losses[p];
+      firsts -= u_partners.first_words[p];
+      port_writes[p] = 0;
+    end
     repeat (4000) begin
       @(negedge clk);
       offered += in_valid;
       taken += in_valid && in_ready;
+      if (in_valid && in_ready)
+        for (int p = 0; p < PORTS; p++)
+          port_writes[p] += bitmap[in_desc[21:12]][p];
+      for (int p = 0; p < PORTS; p++)
+        if (int'(8'(model.next_seq(p) - model.acked_seq(p))) > occupancy)
+          occupancy = int'(8'(model.next_seq(p) - model.acked_seq(p)));
+      if (int'(dut.u_slice0.u_retire.level) > order_level)
+        order_level = int'(dut.u_slice0.u_retire.level);
     end
+    u_partners.measuring = 0;
+    note($sformatf("at most %0d entries unacknowledged on a port, %0d writes in slice 0's order FIFO", occupancy,
+                   order_level));
     $display("FIGURE window_start_ns %0.1f", window_start);
     $display("FIGURE window_end_ns %0.1f", $realtime);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       losses += u_partners.losses[p];
+      firsts += u_partners.first_words[p];
+    end
     $display("FIGURE writes_per_cycle %0.4f", real'(taken) / real'(offered));
+    $display("FIGURE retry_share %0.4f", real'(losses) / real'(firsts));
+    for (int p = 0; p < PORTS; p++)
+      if (port_writes[p] > port_most)
+        port_most = port_writes[p];
+    $display("FIGURE port_share_max %0.4f", real'(port_most) / real'(taken));
+    $display("FIGURE ack_delay_mean %0.2f", real'(u_partners.ack_delay_sum) / real'(u_partners.ack_delay_count));
+    $display("FIGURE retry_delay_mean %0.2f", real'(u_partners.retry_delay_sum) / real'(u_partners.retry_delay_count));
+    note($sformatf("acknowledge delays in cycles after the descriptor's transfer:%s",
+                   u_partners.delay_spread(u_partners.ack_delay_hist)));
+    note($sformatf("retry request delays in cycles after the lost descriptor's transfer:%s",
+                   u_partners.delay_spread(u_partners.retry_delay_hist)));
+    note($sformatf("%0d retries asked for on %0d first transmissions in the window", losses, firsts));
     note($sformatf("%0d writes in %0d offered cycles, %0d retries requested", taken, offered, losses));
 
     // the throughput target is judged from the figure, not here
@@ -764,6 +841,50 @@ module mre_tb;
                      port, expected_span + 1, span + 1));
   endtask
 
+  // Retry turnaround on a port idle long enough to hold its two oldest unacknowledged entries, and
+  // the rest of the resend behind the first at one a cycle
+  task automatic measure_turnaround(int port, int unsigned count, inout int worst);
+    int unsigned waited = 0;
+
+    u_partners.hold[port] = 1;
+    repeat (count)
+      void'(send(single_group[port]));
+    wait_sent();
+    wait_received(port, model.next_seq(port));
+    cycles(40);
+
+    turn_port = port;
+    turn_armed = 0;
+    turn_cycles = -1;
+    watch_port = port;
+    watch_first = u_partners.sent_value[port];
+    watch_last = model.next_seq(port) - 8'd1;
+    watch_count = 0;
+    watch_done = 0;
+    u_partners.rewind_request[port] = 1;
+    while (!watch_done && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    turn_port = -1;
+    watch_port = -1;
+    u_partners.hold[port] = 0;
+    if (turn_cycles < 0 || !watch_done) begin
+      fail($sformatf("port %0d: the retry from %0d was not resent", port, watch_first));
+      return;
+    end
+
+    note($sformatf("port %0d: first resent descriptor %0d cycles after the retry, %0d entries in %0d cycles", port,
+                   turn_cycles, count, watch_end - watch_start + 1));
+    if (turn_cycles > worst)
+      worst = turn_cycles;
+    if (turn_cycles > RETRY_TURNAROUND)
+      fail($sformatf("port %0d: retry turnaround %0d cycles, at most %0d", port, turn_cycles, RETRY_TURNAROUND));
+    if (watch_end - watch_start != longint'(count - 1))
+      fail($sformatf("port %0d: %0d entries resent in %0d cycles, not one a cycle", port, count,
+                     watch_end - watch_start + 1));
+  endtask
+
   // a second retry for the same entry behind an acknowledgement of the first resend (link model L1)
   task automatic second_retry_behind_ack(int port);
     bit [7:0] first;
@@ -795,6 +916,124 @@ module mre_tb;
     check_reg(slice_reg(port, 2), 32'h2, $sformatf(" (RETRY of port %0d after two retries)", port));
   endtask
 
+  // Two retries of the entry at ack_ptr in consecutive cycles, the second one a repeat or 200 away and
+  // dropped. Either way the port sends the entry in the egress register, then the entries from the
+  // retried one on, one a cycle from the resend of the retry that counts.
+  task automatic retry_pair(int port, bit foreign);
+    bit [7:0] first;
+    bit [7:0] last;
+    longint unsigned start_edge;
+    int unsigned length;
+    int unsigned skip;
+    string what;
+
+    what = foreign ? "a retry and one outside the window" : "two equal retries";
+    u_partners.hold[port] = 1;
+    repeat (10)
+      void'(send(single_group[port]));
+    wait_sent();
+    wait_received(port, model.next_seq(port));
+    cycles(20);
+    first = u_partners.sent_value[port];
+    last = model.next_seq(port) - 8'd1;
+    record_edge.delete();
+    record_seq.delete();
+    record_retry.delete();
+    record_port = port;
+    u_partners.inject(port, 0, 1);
+    if (foreign)
+      u_partners.inject(port, 200, 1, 1);
+    else
+      u_partners.inject(port, 0, 1);
+    cycles(2);
+    wait_received(port, model.next_seq(port));
+    cycles(10);
+    record_port = -1;
+    u_partners.hold[port] = 0;
+
+    if (record_retry.size() != 2 || record_retry[1] != record_retry[0] + 1) begin
+      fail($sformatf("port %0d: %s did not reach the pins in consecutive cycles", port, what));
+      return;
+    end
+
+    // a dropped retry keeps the first one's resend, a repeated one starts it again
+    start_edge = foreign ? record_retry[0] + 2 : record_retry[1] + 2;
+    length = int'(8'(last - first)) + 1;
+    skip = 0;
+    while (skip < record_edge.size() && record_edge[skip] < start_edge) begin
+      if (record_seq[skip] != first)
+        fail($sformatf("port %0d: seq %0d sent before the resend of %s, only %0d allowed", port, record_seq[skip],
+                       what, first));
+      skip++;
+    end
+    if (skip > 1)
+      fail($sformatf("port %0d: %0d words ahead of the resend of %s, at most 1 expected", port, skip, what));
+    if (record_edge.size() != skip + length) begin
+      fail($sformatf("port %0d: %0d words sent after %s, %0d expected", port, record_edge.size() - skip, what, length));
+      return;
+    end
+    for (int k = 0; k < length; k++) begin
+      if (record_seq[skip + k] != 8'(first + k))
+        fail($sformatf("port %0d: word %0d of the resend after %s is seq %0d, %0d expected", port, k, what,
+                       record_seq[skip + k], 8'(first + k)));
+
+      // a dropped retry costs the egress one cycle and the read port the read of the second entry
+      if (k == 0 && record_edge[skip] != start_edge)
+        fail($sformatf("port %0d: first resent seq %0d after %s left at edge %0d, %0d expected", port,
+                       record_seq[skip], what, record_edge[skip], start_edge));
+      else if (k == 1 && record_edge[skip + 1] > start_edge + (foreign ? 3 : 1))
+        fail($sformatf("port %0d: second resent seq %0d after %s left at edge %0d, %0d at the latest", port,
+                       record_seq[skip + 1], what, record_edge[skip + 1], start_edge + (foreign ? 3 : 1)));
+      else if (k > 1 && record_edge[skip + k] != record_edge[skip + k - 1] + 1)
+        fail($sformatf("port %0d: seq %0d of the resend after %s left at edge %0d, not one a cycle", port,
+                       record_seq[skip + k], what, record_edge[skip + k]));
+    end
+  endtask
+
+  // Retries outside the window on a stalled port at wr_ptr, and at the row that is written at the edge
+  // of the read from the pins. The write lands at edge 5 after the ingress edge.
+  task automatic retry_at_write_pointer(int port);
+    int handle;
+    bit [7:0] seq;
+    int unsigned drops;
+    int unsigned waited;
+
+    drops = model.ack_drop[port];
+    u_partners.stall[port] = 1;
+    repeat (4)
+      void'(send(single_group[port]));
+    wait_sent();
+    cycles(20);
+    u_partners.inject_seq(port, model.next_seq(port), 1);
+    cycles(6);
+
+    for (int k = 0; k < 8; k++) begin
+      handle = send(single_group[port]);
+      if (handle < 0)
+        return;
+      accept_edge[handle] = 0;
+      waited = 0;
+      while (accept_edge[handle] == 0 && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      seq = model.next_seq(port) - 8'd1;
+      while (cycle < accept_edge[handle] + 3)
+        @(negedge clk);
+      if (cycle != accept_edge[handle] + 3)
+        fail($sformatf("port %0d: missed the write edge of seq %0d", port, seq));
+      u_partners.inject_seq(port, k % 2 == 0 ? seq : seq + 8'd128, 1);
+      cycles(3);
+    end
+    cycles(6);
+    if (model.ack_drop[port] - drops != 9)
+      fail($sformatf("port %0d: %0d of 9 retries at the write pointer out of the window", port,
+                     model.ack_drop[port] - drops));
+    u_partners.stall[port] = 0;
+    wait_received(port, model.next_seq(port));
+    check_port_counters(port);
+  endtask
+
   task automatic inject_random_ack(int port);
     case ($urandom % 6)
       0: u_partners.inject(port, -3, 0);
@@ -808,6 +1047,7 @@ module mre_tb;
 
   task automatic test_retry();
     real worst_rate = 1.0;
+    int worst_turnaround = 0;
     int port;
     int all_group;
 
@@ -825,6 +1065,26 @@ module mre_tb;
     measure_resend(30, 100, worst_rate);
     drain();
     $display("FIGURE retry_descriptors_per_cycle %0.3f", worst_rate);
+
+    // retry turnaround with one, two and more entries outstanding
+    measure_turnaround(2, 1, worst_turnaround);
+    measure_turnaround(13, 2, worst_turnaround);
+    measure_turnaround(30, 5, worst_turnaround);
+    measure_turnaround(1, 12, worst_turnaround);
+    drain();
+    $display("FIGURE retry_turnaround_cycles %0d", worst_turnaround);
+
+    // retries in consecutive cycles, and retries at the write pointer
+    retry_pair(2, 0);
+    retry_pair(13, 1);
+    retry_pair(30, 0);
+    retry_pair(1, 1);
+    drain();
+    single_port_group(6);
+    single_port_group(19);
+    retry_at_write_pointer(6);
+    retry_at_write_pointer(19);
+    drain();
 
     // retries while every port streams from its prefetch
     all_group = fresh_group();
@@ -915,7 +1175,18 @@ module mre_tb;
     return desc;
   endfunction
 
-  // kinds: 0 single found by retirement, 1 single found by a resend, 2 double by retirement, 3 double by a resend
+  // two clean entries ahead of one that is resent, so its replay copy is read back whether or not the
+  // port keeps its two oldest unacknowledged entries decoded
+  task automatic clean_lead(int port);
+    u_partners.hold[port] = 1;
+    repeat (2)
+      void'(send(single_group[port]));
+    wait_sent();
+    wait_received(port, model.next_seq(port));
+  endtask
+
+  // kinds: 0 single never read back, 1 single found by a resend, 2 double never read back, 3 double found
+  // by a resend. An entry acknowledged without a resend is not read again, so its error shows nowhere.
   task automatic ecc_round(int index, int kinds[4], bit readback);
     bit [31:0] word[4];
     bit [7:0] seq[4];
@@ -923,6 +1194,10 @@ module mre_tb;
     int port;
     int position[4];
     int unsigned waited;
+
+    for (int s = 0; s < 4; s++)
+      if (kinds[s] % 2 == 1)
+        clean_lead(8 * s + index);
 
     for (int s = 0; s < 4; s++) begin
 
@@ -944,15 +1219,13 @@ module mre_tb;
       seq[s] = model.next_seq(port);
       u_partners.hold[port] = 1;
       handle[s] = send(single_group[port]);
-      if (kinds[s] >= 2) begin
+      if (kinds[s] == 3) begin
         poison_allowed[port][seq[s]] = 1;
         poison_desc[port][seq[s]] = flip(flip(last_sent, position[s]), (position[s] + 1) % 64);
-        if (kinds[s] == 2)
-          model.set_poisoned(port, seq[s]);
       end
     end
 
-    // entries retired by a read must first age out of the handle window
+    // entries that are never read back stay outstanding while 20 newer ones are written
     for (int n = 0; n < 20; n++)
       for (int s = 0; s < 4; s++)
         if (n < 3 || kinds[s] % 2 == 0)
@@ -980,20 +1253,22 @@ module mre_tb;
         @(negedge clk);
         waited++;
       end
-      if (kinds[s] >= 2)
+      if (kinds[s] == 3)
         uncorrectable[port]++;
-      else
+      else if (kinds[s] == 1)
         corrected[port]++;
     end
     cycles(40);
 
-    for (int s = 0; s < 4; s++)
-      if (kinds[s] == 2) begin
+    // a poisoned entry is logged when it leaves, and its handle is freed as any other
+    for (int s = 0; s < 4; s++) begin
+      if (kinds[s] == 3)
         check_reg(12'h821 + 12'(64 * s), 32'h8000_0000 | (32'(index) << 16) | 32'(seq[s]),
                   $sformatf(" (POISON_LOG of slice %0d)", s));
-        if (!u_buffers.held(handle[s]))
-          fail($sformatf("handle %03h of a poisoned entry was freed", handle[s]));
-      end
+      if (handle[s] >= 0 && u_buffers.held(handle[s]))
+        fail($sformatf("handle %03h of an entry with an injected %s error not freed", handle[s],
+                       kinds[s] >= 2 ? "double" : "single"));
+    end
   endtask
 
   // an entry read again at every retry counts at every read
@@ -1001,7 +1276,7 @@ module mre_tb;
     bit [7:0] seq;
 
     for (int i = 0; i < 8; i++) begin
-      u_partners.hold[i] = 1;
+      clean_lead(i);
       for (int double_error = 1; double_error >= 0; double_error--) begin
         write_reg(12'h820, {21'b0, 6'(double_error ? 41 : $urandom % 64), 1'(double_error), 3'(i), 1'b1});
         seq = model.next_seq(i);
@@ -1035,7 +1310,7 @@ module mre_tb;
     bit [7:0] seq;
 
     for (int p = 0; p < PORTS; p++) begin
-      u_partners.hold[p] = 1;
+      clean_lead(p);
       write_reg(12'h820 + 12'(64 * (p / 8)), {21'b0, 6'(position), 1'b1, 3'(p % 8), 1'b1});
       seq = model.next_seq(p);
       void'(send(single_group[p]));
@@ -1139,8 +1414,8 @@ module mre_tb;
 
     drain();
     cycles(100);
-    if (u_buffers.in_engine != 32)
-      fail($sformatf("%0d handles held by the engine, 32 poisoned entries expected", u_buffers.in_engine));
+    if (u_buffers.in_engine != 0)
+      fail($sformatf("%0d handles held by the engine after the injected errors, none expected", u_buffers.in_engine));
     for (int p = 0; p < PORTS; p++)
       check_reg(slice_reg(p, 3), {16'(uncorrectable[p]), 16'(corrected[p])}, $sformatf(" (ECC of port %0d)", p));
 
@@ -1163,6 +1438,92 @@ module mre_tb;
     end
   endtask
 
+  // Port 3 is a member of every write and port 5 of the oldest only. Port 5's egress stalls until the
+  // slice order FIFO stops the ingress, so port 3's acknowledged count climbs to the FIFO's fill.
+  int unsigned peak_acked;
+  int unsigned peak_level;
+  bit order_watch = 0;
+
+  always @(posedge clk) begin
+    if (order_watch) begin
+      if (int'(dut.u_slice0.u_retire.acked[3]) > peak_acked)
+        peak_acked = int'(dut.u_slice0.u_retire.acked[3]);
+      if (int'(dut.u_slice0.u_retire.level) > peak_level)
+        peak_level = int'(dut.u_slice0.u_retire.level);
+    end
+  end
+
+  task automatic order_fifo_fill();
+    int both_group;
+    int one_group;
+    int unsigned low;
+    longint unsigned frees_before;
+
+    both_group = fresh_group();
+    define_group(both_group, 32'h28, 0);
+    one_group = fresh_group();
+    define_group(one_group, 32'h08, 0);
+    peak_acked = 0;
+    peak_level = 0;
+    order_watch = 1;
+    u_partners.stall[5] = 1;
+    void'(send(both_group));
+    repeat (300)
+      void'(send(one_group));
+    cycles(600);
+    count_in_ready_low(200, low);
+    frees_before = free_transfers;
+    note($sformatf("port 5 stalled: slice 0 order FIFO level %0d, port 3 acknowledged count %0d at most", peak_level,
+                   peak_acked));
+    if (low != 200)
+      fail($sformatf("in_ready high in %0d of 200 cycles behind a full slice order FIFO", 200 - low));
+    if (peak_acked < 246 || peak_acked > peak_level + 2)
+      fail($sformatf("port 3 acknowledged count reached %0d with %0d writes in the slice order FIFO and its head stage of 2",
+                     peak_acked, peak_level));
+    u_partners.stall[5] = 0;
+    drain();
+    order_watch = 0;
+    if (free_transfers - frees_before != 301)
+      fail($sformatf("%0d handles freed after the stall, 301 expected", free_transfers - frees_before));
+  endtask
+
+  // one port stalled for thousands of cycles, then one free link; both stop the ingress, and every
+  // egress and free link moves again afterwards
+  task automatic long_stalls();
+    int unsigned low;
+    longint unsigned sent[PORTS];
+    longint unsigned frees[4];
+
+    traffic_on = 1;
+    u_partners.stall[9] = 1;
+    cycles(1000);
+    count_in_ready_low(3000, low);
+    note($sformatf("port 9 stalled: in_ready low %0d of 3000 cycles", low));
+    if (low < 2900)
+      fail($sformatf("in_ready low in only %0d of 3000 cycles with port 9 stalled", low));
+    u_buffers.stall_link[2] = 1;
+    u_partners.stall[9] = 0;
+    cycles(500);
+    count_in_ready_low(1500, low);
+    note($sformatf("free link 2 stalled: in_ready low %0d of 1500 cycles", low));
+    if (low < 1400)
+      fail($sformatf("in_ready low in only %0d of 1500 cycles with free link 2 stalled", low));
+    for (int p = 0; p < PORTS; p++)
+      sent[p] = port_transfers[p];
+    for (int b = 0; b < 4; b++)
+      frees[b] = link_frees[b];
+    u_buffers.stall_link[2] = 0;
+    cycles(400);
+    for (int p = 0; p < PORTS; p++)
+      if (port_transfers[p] == sent[p])
+        fail($sformatf("port %0d sent nothing after the stalls ended", p));
+    for (int b = 0; b < 4; b++)
+      if (link_frees[b] == frees[b])
+        fail($sformatf("free link %0d returned nothing after the stalls ended", b));
+    traffic_on = 0;
+    drain();
+  endtask
+
   task automatic test_backpressure();
     int unsigned low;
     int unsigned peak;
@@ -1173,7 +1534,7 @@ module mre_tb;
     traffic_on = 1;
     cycles(100);
 
-    // egress stalls push retirement out of the handle window
+    // egress stalls build backlogs that are sent by replay reads
     for (int p = 0; p < 8; p++) begin
       u_partners.stall[p] = 1;
       u_partners.stall[p + 17] = 1;
@@ -1210,6 +1571,12 @@ module mre_tb;
       fail("in_ready stayed high with four ports unacknowledged for 500 cycles");
     cycles(100);
 
+    long_stalls();
+    traffic_on = 0;
+    drain();
+    order_fifo_fill();
+    traffic_on = 1;
+
     // everything random
     u_partners.retry_permille = 100;
     for (int p = 0; p < PORTS; p++)
@@ -1226,14 +1593,16 @@ module mre_tb;
     end
   endtask
 
-  // set on a non-zero count: the second set wins, the first member's decrement underflows
-  task automatic set_on_nonzero(int handle, int first_port, int second_port, int third_port);
+  // Set on a non-zero count: the second set overwrites the count, and the second write retires only
+  // after the first, whose member is held. Each retirement takes its full count off, so a first write
+  // of two members frees the handle and the second underflows, and one of a single member underflows
+  // the second and the handle stays with the engine.
+  task automatic set_on_nonzero(int handle, int first_port, int second_port, int third_port, int extra_port = -1);
     int first_group;
     int second_group;
-    int unsigned waited = 0;
 
     first_group = fresh_group();
-    define_group(first_group, 32'h1 << first_port, 0);
+    define_group(first_group, (32'h1 << first_port) | (extra_port >= 0 ? 32'h1 << extra_port : 32'h0), 0);
     second_group = fresh_group();
     define_group(second_group, (32'h1 << second_port) | (32'h1 << third_port), 0);
 
@@ -1245,14 +1614,15 @@ module mre_tb;
     void'(send(second_group, handle, 1));
     u_buffers.reserved[handle] = 1;
     wait_sent();
-    while (u_buffers.held(handle) && waited < 1000) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (u_buffers.held(handle))
-      fail($sformatf("handle %03h not freed after the second set", handle));
+    wait_received(second_port, model.next_seq(second_port));
+    wait_received(third_port, model.next_seq(third_port));
+    cycles(60);
+    if (!u_buffers.held(handle))
+      fail($sformatf("handle %03h freed while the first of its two writes was unacknowledged", handle));
     u_partners.hold[first_port] = 0;
     cycles(100);
+    if (u_buffers.held(handle) != (extra_port < 0))
+      fail($sformatf("handle %03h %s after both writes retired", handle, extra_port < 0 ? "freed" : "not freed"));
   endtask
 
   task automatic test_registers();
@@ -1420,7 +1790,7 @@ module mre_tb;
     partners_default();
     cycles(300);
 
-    // reset while retirements read the replay buffers
+    // reset while every port takes a burst of acknowledgements
     for (int p = 0; p < PORTS; p++)
       u_partners.hold[p] = 1;
     cycles(60);
@@ -1569,9 +1939,8 @@ module mre_tb;
     wait_sent();
   endtask
 
-  // every port of one slice retires 32 distinct handles in the same cycles, after the other members,
-  // so the frees follow that slice's two decrement links. The burst is long because a bank queue
-  // below half full holds each of its last entries for up to 16 cycles, a tail of about 50 cycles.
+  // every port of one slice acknowledges 32 distinct writes in the same cycles, after the other members,
+  // so the frees follow that slice's retirements, at most two a cycle
   task automatic slice_decrement_rate(int slice, inout real worst_rate);
     longint unsigned frees_before;
     longint unsigned seen;
@@ -1617,6 +1986,36 @@ module mre_tb;
     note($sformatf("slice %0d: %0d frees in %0d cycles", slice, owed, last_free - first_free + 1));
     if (rate < worst_rate)
       worst_rate = rate;
+  endtask
+
+  // A handle issued twice before it is freed, first to three members and then to one. The second set
+  // overwrites 3 with 1, and both decrements underflow, so the handle stays with the engine.
+  task automatic issued_twice(int handle);
+    int first_group;
+    int second_group;
+
+    clear_counter(12'h402);
+    clear_counter(12'h403);
+    first_group = fresh_group();
+    define_group(first_group, 32'h0002_0202, 0);
+    second_group = fresh_group();
+    define_group(second_group, 32'h0200_0000, 0);
+    u_partners.hold[1] = 1;
+    if (send(first_group, handle) < 0)
+      return;
+    wait_sent();
+    wait_received(1, model.next_seq(1));
+    void'(send(second_group, handle, 1));
+    u_buffers.reserved[handle] = 1;
+    wait_sent();
+    wait_received(25, model.next_seq(25));
+    cycles(40);
+    u_partners.hold[1] = 0;
+    drain();
+    if (!u_buffers.held(handle))
+      fail($sformatf("handle %03h freed after a set of 1 on its count of 3", handle));
+    check_reg(12'h402, 32'h1, " (SET_NONZERO after a handle issued twice)");
+    check_reg(12'h403, 32'h2, " (UNDERFLOW after a handle issued twice)");
   endtask
 
   task automatic test_limits();
@@ -1707,8 +2106,9 @@ module mre_tb;
     if (rate < 1.2)
       fail($sformatf("a slice returned %0.3f decrements a cycle from eight ports, at least 1.2 expected", rate));
 
-    set_on_nonzero(12'h123, 5, 12, 21);
+    set_on_nonzero(12'h123, 5, 12, 21, 30);
     drain();
+    issued_twice(12'h2C6);
 
     // 128 outstanding, twice round the sequence space
     traffic_on = 0;
@@ -1768,8 +2168,14 @@ module mre_tb;
     end
     for (int h = 0; h < 4096; h++)
       accept_edge[h] = 0;
+    for (int p = 0; p < PORTS; p++)
+      port_transfers[p] = 0;
+    for (int b = 0; b < 4; b++)
+      link_frees[b] = 0;
     watch_done = 0;
     watch_count = 0;
+    turn_armed = 0;
+    turn_cycles = -1;
   end
 
   // one process a test keeps each compiled routine small

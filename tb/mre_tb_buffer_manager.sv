@@ -16,6 +16,7 @@ module mre_tb_buffer_manager
   // controls
   int unsigned ready_percent = 100;
   bit stall = 0;
+  bit stall_link[4] = '{0, 0, 0, 0};
   int unsigned limit = HANDLES;
 
   byte state[HANDLES];
@@ -108,7 +109,7 @@ module mre_tb_buffer_manager
         end
       end
       for (int b = 0; b < 4; b++)
-        ready_q[b] <= !stall && chance(ready_percent);
+        ready_q[b] <= !stall && !stall_link[b] && chance(ready_percent);
     end
   end
 

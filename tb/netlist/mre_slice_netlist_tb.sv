@@ -15,7 +15,6 @@ module mre_slice_netlist_tb;
   logic ds_valid = 1'b0;
   logic [56:0] ds_desc = '0;
   logic [7:0] ds_members = '0;
-  logic [1:0] dec_ready = '1;
   logic rg_valid = 1'b0;
   logic rg_write = 1'b0;
   logic [5:0] rg_addr = '0;
@@ -27,8 +26,6 @@ module mre_slice_netlist_tb;
 
   wire ds_ready;
   wire [1:0] dec_valid;
-  wire [23:0] dec_handle;
-  wire [7:0] dec_count;
   wire rg_done;
   wire [31:0] rg_rdata;
   wire [7:0] eg_valid;
@@ -41,7 +38,7 @@ module mre_slice_netlist_tb;
   mre_slice dut (
     .clk(clk), .rst_n(rst_n),
     .ds_valid(ds_valid), .ds_ready(ds_ready), .ds_desc(ds_desc), .ds_members(ds_members),
-    .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_handle(dec_handle), .dec_count(dec_count),
+    .dec_valid(dec_valid),
     .rg_valid(rg_valid), .rg_write(rg_write), .rg_addr(rg_addr), .rg_wdata(rg_wdata),
     .rg_done(rg_done), .rg_rdata(rg_rdata),
     .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_desc(eg_desc), .eg_seq(eg_seq), .eg_poison(eg_poison),
@@ -81,9 +78,8 @@ module mre_slice_netlist_tb;
 
   always @(negedge clk) begin
     if (reset_mode) begin
-      $fwrite(trace, "C %0d ds_ready=%b dec_valid=%b rg_done=%b eg_valid=%b ack_ready=%b dec_handle=%b dec_count=%b rg_rdata=%b eg_seq=%b eg_poison=%b eg_desc=%b\n",
-              core_edges, ds_ready, dec_valid, rg_done, eg_valid, ack_ready, dec_handle, dec_count, rg_rdata,
-              eg_seq, eg_poison, eg_desc);
+      $fwrite(trace, "C %0d ds_ready=%b dec_valid=%b rg_done=%b eg_valid=%b ack_ready=%b rg_rdata=%b eg_seq=%b eg_poison=%b eg_desc=%b\n",
+              core_edges, ds_ready, dec_valid, rg_done, eg_valid, ack_ready, rg_rdata, eg_seq, eg_poison, eg_desc);
     end
   end
 
