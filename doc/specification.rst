@@ -40,7 +40,7 @@ Engine port ``p`` is port ``p % 8`` of slice ``p / 8``.
      - 37
 
 The synthesized counts are those of the second architecture (runs
-``slice_route_06`` and ``top_route_05`` in the runs table). The slice order
+``slice_route_07`` and ``top_route_06`` in the runs table). The slice order
 FIFO adds 2,048 flops to each slice and the top order FIFO 5,632 to the top,
 in place of the handle windows, the coalescers and the decrement merge; the
 first architecture synthesized to 26,418 and 16,278 cells. The ports,
@@ -815,20 +815,19 @@ The slice outline follows from its area at 53% utilization.
 
 The placed column is the first placement of the full-size slice (26,418
 cells from synthesis, 29,073 after placement with scan flops and repair).
-The utilization target of 53% is this placed figure: standard cells, taps
-and memories over the core, after placement and before the clock tree and
-hold repair. The second architecture's slice, with the same outline, places
-at 49.4% and routes at 51.8% (run ``slice_route_06``), because its logic is
-smaller than the first one's. The outline was kept, since its width is set
-by the row of replay buffer pairs and its height by the rows of port logic
-on either side.
-At an aspect ratio of 1.3 its core gives about 129.6 x 99.7 um. The width
-is set to an odd multiple of 0.024 um and the height to whole rows of
-0.27 um, with a margin of one row of taps at the south and north edges,
-which gives the outline of 130.440 x 102.330 um (5,435 x 0.024 um by 379
-rows) and a utilization of 52.6% at placement. Cells then fill about 42% of
-the area outside the macros, which leaves room for the growth that the
-clock tree and repair add.
+At an aspect ratio of 1.3 its core gave about 129.6 x 99.7 um. The width is
+set to an odd multiple of 0.024 um and the height to whole rows of 0.27 um,
+with a margin of one row of taps at the south and north edges, which gave
+the first outline of 130.440 x 102.330 um at 52.6% at placement.
+
+The utilization target of 53% is the placed figure: standard cells, taps and
+memories over the core, after placement and before the clock tree and hold
+repair. The second architecture's logic is smaller (4,153 um2 of cells and
+taps), and in the first outline it placed at 49.4%, outside the floorplan
+check's band of 3 points. The width stays, because it is set by the row of
+replay buffer pairs, and the height was cut to 95.310 um (353 rows), which
+places at 52.9% and routes at 55.3% after the tree and repair (run
+``slice_route_07``). The outline is 130.440 x 95.310 um, 1.37:1.
 
 The replay buffers' signal pins are all on one side edge (M4), and rotation
 is not legal. They stand in one row across the middle of the slice as four
@@ -854,7 +853,7 @@ slice's supply pins.
 Engine
 ------
 
-The engine is 553.80 x 206.82 um, wider than the 520 x 195 um of the plan
+The engine is 553.80 x 199.80 um, wider than the 520 x 195 um of the plan
 because the slice outline grew with its placed cell area. The four slices
 sit in one row on the link strip along the die's south edge, and
 ``u_slice2`` and ``u_slice3`` are mirrored about the y axis (MY), so the top
@@ -915,7 +914,7 @@ engine. Counted from the slices' south edge, band ``k`` holds M6 tracks
 same heights over the slices, the channels, the top and the link strip,
 where the band below the slices' first one starts 1.704 um above the die's
 edge. Nothing of the engine, signal or power, is drawn on
-M6 in a band. A slice of 102.33 um holds 22 bands, and its M6 supply straps
+M6 in a band. A slice of 95.31 um holds 21 bands, and its M6 supply straps
 lie in the middle of the free stretch between two bands.
 
 Power grid and IR drop

@@ -40,3 +40,7 @@ flat_02,2026-12-21,1972c2e,both,flat,0.000,0.000,0.011,,,,,first flat timing of 
 slice_route_06,2026-12-21,1972c2e-dirty,mre_slice,route,0.000,0.000,0.015,0,0,4492.7,28757,rebudgeted ports (south 445/490; north 500/580; hold 5); routed utilization 51.8%
 top_route_05,2026-12-21,1972c2e-dirty,mre_top,route,0.000,0.000,0.002,0,0,5118.5,29938,against the rebudgeted slice; clock offsets BUFx2 on all four slices
 flat_03,2026-12-21,1972c2e-dirty,both,flat,0.000,0.000,0.005,,,,,after the rebudget: setup +20.2 ps and hold +5.1 ps in func; shift met; 0 pin checks over budget (runs/budget_record_03.txt)
+top_phys_05,2026-12-21,c145f77,mre_top,signoff,0.027,0.000,-0.005,0,0,5118.5,29938,every check without the testbench on top_route_05: all pass but hold at FF (-4.6 ps on u_slice0's link inputs); DRC and LVS of the link strip pass
+slice_route_07,2026-12-21,c145f77-dirty,mre_slice,route,0.000,0.000,0.015,0,0,4454.1,28360,slice height cut to 95.31 um: placed 52.9% and routed 55.3%
+top_route_06,2026-12-21,c145f77-dirty,mre_top,route,0.000,0.000,0.007,0,0,5398.0,33629,offset reserves 10 ps hold and 5 ps setup; engine 553.80 x 199.80 um; sign-off slack alone: setup +8.5 ps and hold +6.1 ps
+flat_04,2026-12-21,c145f77-dirty,both,flat,0.000,0.000,0.008,,,,,setup +14.1 ps and hold +7.7 ps flat in both modes; 0 pin checks over budget (runs/budget_record_04.txt)

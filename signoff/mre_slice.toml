@@ -22,15 +22,15 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = ["eg_valid", "eg_ready", "eg_desc", "eg_seq", "eg_poison", "ack_valid", "ack_ready", "ack_seq", "ack_retry"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.005, 0.445]
+output_ns = [0.005, 0.490]
 
 # top links, reset and scan, which keep a functional bound too
 [[timing.port]]
 name = ["ds_valid", "ds_ready", "ds_desc", "ds_members", "dec_valid", "rg_valid", "rg_write", "rg_addr", "rg_wdata", "rg_done", "rg_rdata", "rst_n", "scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.005, 0.500]
+output_ns = [0.005, 0.580]
 
 # scan shift
 [[timing.port]]

@@ -200,6 +200,7 @@ module mre_tb;
   longint unsigned egress_transfers = 0;
   longint unsigned ack_transfers = 0;
   longint unsigned free_transfers = 0;
+  longint unsigned writes_taken = 0;
   logic reset_seen = 1;
   int watch_port = -1;
   bit [7:0] watch_first;
@@ -322,6 +323,7 @@ module mre_tb;
       end
 
       if (in_valid && in_ready === 1'b1) begin
+        writes_taken++;
         model.write_accepted(in_desc);
         accept_edge[in_desc[11:0]] = cycle;
       end
@@ -686,7 +688,6 @@ module mre_tb;
     int unsigned losses = 0;
     int unsigned firsts = 0;
     int unsigned occupancy = 0;
-    int unsigned order_level = 0;
     int unsigned port_writes[PORTS];
     int unsigned port_most = 0;
 
@@ -715,12 +716,9 @@ module mre_tb;
       for (int p = 0; p < PORTS; p++)
         if (int'(8'(model.next_seq(p) - model.acked_seq(p))) > occupancy)
           occupancy = int'(8'(model.next_seq(p) - model.acked_seq(p)));
-      if (int'(dut.u_slice0.u_retire.level) > order_level)
-        order_level = int'(dut.u_slice0.u_retire.level);
     end
     u_partners.measuring = 0;
-    note($sformatf("at most %0d entries unacknowledged on a port, %0d writes in slice 0's order FIFO", occupancy,
-                   order_level));
+    note($sformatf("at most %0d entries unacknowledged on a port", occupancy));
     $display("FIGURE window_start_ns %0.1f", window_start);
     $display("FIGURE window_end_ns %0.1f", $realtime);
     for (int p = 0; p < PORTS; p++) begin
@@ -1439,50 +1437,35 @@ module mre_tb;
   endtask
 
   // Port 3 is a member of every write and port 5 of the oldest only. Port 5's egress stalls until the
-  // slice order FIFO stops the ingress, so port 3's acknowledged count climbs to the FIFO's fill.
-  int unsigned peak_acked;
-  int unsigned peak_level;
-  bit order_watch = 0;
-
-  always @(posedge clk) begin
-    if (order_watch) begin
-      if (int'(dut.u_slice0.u_retire.acked[3]) > peak_acked)
-        peak_acked = int'(dut.u_slice0.u_retire.acked[3]);
-      if (int'(dut.u_slice0.u_retire.level) > peak_level)
-        peak_level = int'(dut.u_slice0.u_retire.level);
-    end
-  end
-
+  // slice order FIFO stops the ingress, so port 3 acknowledges as many writes as the FIFO holds, more
+  // than 255, before the oldest can retire; every handle must still come back once, in order.
   task automatic order_fifo_fill();
     int both_group;
     int one_group;
     int unsigned low;
     longint unsigned frees_before;
+    longint unsigned taken_before;
 
     both_group = fresh_group();
     define_group(both_group, 32'h28, 0);
     one_group = fresh_group();
     define_group(one_group, 32'h08, 0);
-    peak_acked = 0;
-    peak_level = 0;
-    order_watch = 1;
     u_partners.stall[5] = 1;
+    taken_before = writes_taken;
     void'(send(both_group));
     repeat (300)
       void'(send(one_group));
     cycles(600);
     count_in_ready_low(200, low);
     frees_before = free_transfers;
-    note($sformatf("port 5 stalled: slice 0 order FIFO level %0d, port 3 acknowledged count %0d at most", peak_level,
-                   peak_acked));
+    note($sformatf("port 5 stalled: %0d writes taken before the ingress stopped", writes_taken - taken_before));
     if (low != 200)
       fail($sformatf("in_ready high in %0d of 200 cycles behind a full slice order FIFO", 200 - low));
-    if (peak_acked < 246 || peak_acked > peak_level + 2)
-      fail($sformatf("port 3 acknowledged count reached %0d with %0d writes in the slice order FIFO and its head stage of 2",
-                     peak_acked, peak_level));
+    if (writes_taken - taken_before < 256)
+      fail($sformatf("only %0d writes taken behind the stalled port, fewer than the slice order FIFO holds",
+                     writes_taken - taken_before));
     u_partners.stall[5] = 0;
     drain();
-    order_watch = 0;
     if (free_transfers - frees_before != 301)
       fail($sformatf("%0d handles freed after the stall, 301 expected", free_transfers - frees_before));
   endtask

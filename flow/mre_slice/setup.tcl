@@ -1,6 +1,6 @@
 # outline
 set die_width 130.44
-set die_height 102.33
+set die_height 95.31
 set core_margin_x 0.216
 set core_margin_y 1.08
 set site_width 0.054

@@ -146,10 +146,13 @@ foreach port [concat $link_inputs $link_outputs] {
 }
 
 # slice clock offsets
-# The tree gives each slice's clk pin the latency that its view asks for, and the port links then keep 20 ps
-# or so of hold in all, shared unevenly between the two directions. Each slice's pin is moved later by a
-# buffer where that evens out the hold of its inputs and outputs, as long as setup keeps its reserve.
-set setup_reserve 20.0
+# The tree gives each slice's clk pin the latency that its view asks for. The link inputs then have a window
+# of about 30 ps between setup at SS and hold at FF, and a later slice clock moves it from hold to setup.
+# Each slice's pin is moved later by the buffer, or none, that gives the best least slack of its links less
+# a reserve. The reserves follow what sign-off read on the first layouts with the link strip: hold 8 ps
+# worse and setup 10 to 12 ps better than this estimate on placed wires (runs/top_route_06.rst).
+set setup_reserve 5.0
+set hold_reserve 10.0
 set offset_buffers {}
 foreach size {2 3 4 6f 12} {
     foreach vt {SL L R} { lappend offset_buffers BUFx${size}_ASAP7_75t_$vt }
@@ -160,12 +163,12 @@ foreach inst [$block getInsts] {
 }
 foreach slice [lsort $slices] {
     set best_cell none
-    set best_score [link_score $slice $link_inputs $link_outputs $setup_reserve]
+    set best_score [link_score $slice $link_inputs $link_outputs $setup_reserve $hold_reserve]
     puts "clock: $slice as built, [link_report $slice $link_inputs $link_outputs]"
     foreach cell $offset_buffers {
         set buffer [offset_slice_clock $slice $cell]
         estimate_parasitics -placement
-        set score [link_score $slice $link_inputs $link_outputs $setup_reserve]
+        set score [link_score $slice $link_inputs $link_outputs $setup_reserve $hold_reserve]
         puts "clock: $slice behind $cell, [link_report $slice $link_inputs $link_outputs]"
         if {$score > $best_score + 1.0} {
             set best_score $score

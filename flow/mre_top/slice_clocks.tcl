@@ -55,13 +55,13 @@ proc link_figures {slice inputs outputs} {
     return $figures
 }
 
-# the least hold of the port links, or the setup less its reserve where that is smaller
-proc link_score {slice inputs outputs setup_reserve} {
+# the least slack of the port links, each kind less its reserve
+proc link_score {slice inputs outputs setup_reserve hold_reserve} {
     set figures [link_figures $slice $inputs $outputs]
     set score 1e9
     dict for {name slack} $figures {
-        if {[string match *setup* $name]} { set slack [expr {$slack - $setup_reserve}] }
-        set score [expr {min($score, $slack)}]
+        set reserve [expr {[string match *setup* $name] ? $setup_reserve : $hold_reserve}]
+        set score [expr {min($score, $slack - $reserve)}]
     }
     return $score
 }
