@@ -1134,18 +1134,23 @@ and run on four threads under a limit of five minutes.
      - descriptor loaded with the wrong handle
    * - ``order``
      - pass
-     - see Order model
-     - see Order model
-     - see Order model
+     - 766,690
+     - 280 s (one thread)
+     - no error, safety
+   * - ``order_live``
+     - pass
+     - 57,477
+     - 35 s (one thread)
+     - no error, safety and liveness
    * - ``order_both``
      - fail
-     - 17,455
+     - 2,324
      - 0 s
      - slice retired a write before every member acknowledged it
    * - ``order_bank``
      - fail
-     - 340,263
-     - 6 s
+     - 274,654
+     - 49 s (one thread)
      - bank queue overflow
    * - ``count_bank``
      - pass
@@ -1165,7 +1170,8 @@ and run on four threads under a limit of five minutes.
 
 Each expected failure is a variant of its model with one rule broken, made
 by the target itself, and the target requires both the failure and its
-message.
+message. The times marked one thread were measured on one core while a
+layout run held the others.
 
 Link model
 ----------
@@ -1244,6 +1250,55 @@ entry after two retries of one entry and an acknowledgement past the resend
 (*Bise-MRE design review*). The send restart that mends it (see
 Acknowledgement and restart) is kept, and the ``retry`` testbench run repeats
 the case at full size.
+
+Order model
+-----------
+
+The order model holds slice 0 cycle by cycle with two ports: the input
+register, a slice order FIFO of 2 entries behind its two-entry head stage,
+the acknowledged count of each port fed by a registered ``ack_advance`` of 0
+to 2, up to two retirements a cycle and the ``dec_valid`` register. Slice 1
+appears only as its retirements, up to two a cycle of the writes it has
+taken. The top contains the capture register, the retired count of each
+slice, a top order FIFO of 2 entries with its head stage, up to two
+retirements a cycle and one bank queue of 2 entries, popped at any edge.
+Each write carries its issue order modulo 2 in place of its handle.
+
+It checks that both FIFOs hold exactly the writes in flight, in issue order,
+that a slice retires a write only after every member port acknowledged it
+and the top only after every slice in its mask retired it, that the counts
+match the acknowledgements and retirements and stay within their widths, and
+that each bank queue returns its decrements in order without overflow.
+Liveness, that every write retires and every bank queue drains, is checked
+in the run ``order_live`` with both order FIFOs cut to one entry, because
+the verifier's liveness pass runs on one thread.
+
+The two ports of slice 0 are declared symmetric, as are the two tag values,
+and the bank queue is rotated after every edge so that its head is entry 0.
+None of these drops a behaviour. The model leaves out slices 2 and 3, ports
+beyond two, the other three bank queues, the ``in_ready`` and room reserves,
+reset and the full sizes. Of the seven member masks it keeps four: both ports
+of slice 0 alone, slice 1 alone, and each single port of slice 0 together
+with slice 1. That keeps every slice pattern at the top and every port
+pattern in slice 0, but not every pairing of the two. The liveness run never
+has two entries in an order store, so it never refills both head entries at
+one edge.
+
+The writer had to decide:
+
+* Both retirement decisions read registers only. The top judges bank queue
+  room before the pops of the same edge.
+* A slice's retirements reach the top's counts two edges later, through
+  ``dec_valid`` and the capture register.
+* A port acknowledges its oldest unacknowledged entries first, and only
+  entries of writes that the slice order FIFO already holds.
+* The slice's room counts the write still in its input register.
+* The second head write of the top may retire into the same bank queue only
+  when that queue has two free places.
+
+Its expected failures are the second retirement checking a count of one for
+a port that is a member of both head writes (``order_both``), and the second
+retirement into the same bank checking room for one (``order_bank``).
 
 Count-bank model
 ----------------

@@ -4,7 +4,7 @@ const
   handles: 4;
   count_max: 3;
   set_max: 3;
-  queue_depth: 3;
+  queue_depth: 2;
   bypass_by_row: true;
   undefined_read_check: true;
 
@@ -44,8 +44,8 @@ var
   queue: array [0..queue_depth - 1] of entry_t;
   queue_count: 0..queue_depth;
 
-  -- ghost state: count after every applied update, decrements not yet issued,
-  -- and handles held between set and free
+  -- ghost state: count after every applied update, the decrement not yet
+  -- issued, and handles held between set and free
   count: array [handle_t] of count_t;
   owed: array [handle_t] of 0..set_max;
   live: array [handle_t] of boolean;
@@ -115,14 +115,19 @@ begin
 end;
 
 -- one clock edge, handle value "handles" standing for no request
+--   first       decrement of the older write retired at this edge
+--   second      decrement of the younger one
+--   hold        the free reservation keeps the queue waiting
 --   junk        sram output for a row written at the same edge, when the
 --               undefined-read check is off
-ruleset set_handle: 0..handles; set_value: 0..set_max; dec_handle: 0..handles;
-        junk: count_t do
+ruleset set_handle: 0..handles; set_value: 0..set_max; first: 0..handles;
+        second: 0..handles; hold: boolean; junk: count_t do
 rule "clock"
   (set_handle = handles -> set_value = 0) &
   (set_handle != handles -> !live[set_handle]) &
-  (dec_handle != handles -> owed[dec_handle] > 0 & queue_count < queue_depth) &
+  (first != handles -> owed[first] > 0 & queue_count < queue_depth) &
+  (second != handles -> first != handles & second != first & owed[second] > 0 &
+                        queue_count + 1 < queue_depth) &
   (junk != 0 -> !undefined_read_check)
 ==>
 var
@@ -134,8 +139,8 @@ var
   next_valid: boolean;
   next: update_t;
   pop: boolean;
-  merged: boolean;
   collide: boolean;
+  pushed: array [0..1] of 0..handles;
 begin
   -- compute and write the update of this cycle
   written := stage_valid;
@@ -189,7 +194,7 @@ begin
     next.value := set_value;
     live[set_handle] := true;
     owed[set_handle] := set_value;
-  elsif queue_count > 0 then
+  elsif queue_count > 0 & !hold then
     next.handle := queue[0].handle;
     next.set := false;
     next.value := queue[0].amount;
@@ -225,7 +230,7 @@ begin
     read_undefined := false;
   endif;
 
-  -- decrement queue, merge into a waiting entry of the same handle
+  -- bank queue, up to two decrements of a full count, room judged before the pop
   if pop then
     for i: 1..queue_depth - 1 do
       queue[i - 1] := queue[i];
@@ -233,23 +238,17 @@ begin
     undefine queue[queue_depth - 1];
     queue_count := queue_count - 1;
   endif;
-  if dec_handle != handles then
-    owed[dec_handle] := owed[dec_handle] - 1;
-    merged := false;
-    for i: 0..queue_depth - 1 do
-      if i < queue_count & !merged then
-        if queue[i].handle = dec_handle then
-          queue[i].amount := queue[i].amount + 1;
-          merged := true;
-        endif;
-      endif;
-    endfor;
-    if !merged then
-      queue[queue_count].handle := dec_handle;
-      queue[queue_count].amount := 1;
+  pushed[0] := first;
+  pushed[1] := second;
+  for k: 0..1 do
+    if pushed[k] != handles then
+      assert queue_count < queue_depth "bank queue overflow";
+      queue[queue_count].handle := pushed[k];
+      queue[queue_count].amount := owed[pushed[k]];
+      owed[pushed[k]] := 0;
       queue_count := queue_count + 1;
     endif;
-  endif;
+  endfor;
 end;
 end;
 

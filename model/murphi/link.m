@@ -1,16 +1,17 @@
 const
   seq_count: 8;
   entries: 4;
-  window_size: 2;
   prefetch_depth: 2;
+  order_depth: 4;
   tag_count: 16;
   link_depth: 1;
+  retry_window_check: true;
 
 type
   seq_t: 0..seq_count - 1;
   entry_t: 0..entries - 1;
+  slot_t: 0..prefetch_depth - 1;
   tag_t: 0..tag_count - 1;
-  read_t: enum { idle, sending, retiring };
 
   descriptor_t: record
     seq: seq_t;
@@ -26,27 +27,43 @@ var
   -- port pointers
   wr_ptr: seq_t;
   send_ptr: seq_t;
+  fetch_ptr: seq_t;
   high_ptr: seq_t;
   ack_ptr: seq_t;
-  ret_ptr: seq_t;
 
-  -- issue register and storage
+  -- issue input of this cycle, written at the next edge, and the issue
+  -- register, which holds entry wr_ptr - 1
   issue_valid: boolean;
+  issue_held: boolean;
   replay: array [entry_t] of tag_t;
-  window: array [0..window_size - 1] of tag_t;
+
+  -- acknowledgement register
+  ack_held: boolean;
+  ack_in: ack_t;
+  ack_advance: 0..entries;
+  rewind: boolean;
 
   -- read port, data valid in the cycle after the read edge
-  read_kind: read_t;
-  read_seq: seq_t;
+  fetch_pending: boolean;
+  retry_pending: boolean;
+  head_made: boolean;
+  read_slot: slot_t;
   read_data: tag_t;
 
-  prefetch: array [0..prefetch_depth - 1] of descriptor_t;
+  -- first resent entry at the last edge
+  head_sent: boolean;
+  head_parked: boolean;
+
+  -- prefetch entries indexed by seq[0]
+  prefetch: array [slot_t] of tag_t;
   prefetch_count: 0..prefetch_depth;
   egress_valid: boolean;
   egress: descriptor_t;
-  retire_valid: boolean;
-  ack_valid: boolean;
-  ack_in: ack_t;
+
+  -- slice retirement, seen from this port: order_head is the port's entry at
+  -- the head of the order FIFO and acked the port's count
+  order_head: seq_t;
+  acked: 0..order_depth;
 
   -- links
   down: array [0..link_depth - 1] of descriptor_t;
@@ -62,10 +79,16 @@ var
 
   -- ghost state: the handle of each entry is its sequence number modulo 16, so
   -- a stale or misplaced copy never matches; wr_lap and expected_lap extend
-  -- wr_ptr and expected to that range
+  -- wr_ptr and expected to that range. ack_genuine marks a partner word in the
+  -- acknowledgement register, read_met_write a read whose row was written at
+  -- its edge, wire_next the number the eg_ pins must carry next and
+  -- old_pending an old descriptor still allowed after a restart
   wr_lap: boolean;
   expected_lap: boolean;
-  retired: boolean;
+  ack_genuine: boolean;
+  read_met_write: boolean;
+  wire_next: seq_t;
+  old_pending: boolean;
 
 function distance(first: seq_t; last: seq_t): seq_t;
 begin
@@ -87,37 +110,125 @@ var
   behind: 0..tag_count - 1;
 begin
   behind := (expected + (expected_lap ? seq_count : 0) + tag_count - tag_of(s)) % tag_count;
-  return behind >= 1 & behind <= entries;
+  return behind >= 1 & behind <= order_depth;
 end;
 
-procedure advance_send();
+function same_row(a: seq_t; b: seq_t): boolean;
 begin
-  if send_ptr = high_ptr then
-    high_ptr := next(send_ptr);
+  return a % entries = b % entries;
+end;
+
+procedure use_read_data();
+begin
+  assert !read_met_write "read data that met a write used";
+  assert !isundefined(read_data) "descriptor loaded with the wrong handle";
+end;
+
+procedure check_load(s: seq_t; t: tag_t);
+begin
+  assert t = tag_of(s) "descriptor loaded with the wrong handle";
+end;
+
+-- the port and its partner behave alike under a shift of every sequence
+-- number by k, with the handles shifted by k modulo 16, so each state is
+-- stored with ack_ptr at 0
+function shift_seq(s: seq_t; k: seq_t): seq_t;
+begin
+  return (s + seq_count - k) % seq_count;
+end;
+
+function shift_tag(t: tag_t; k: seq_t): tag_t;
+begin
+  return (t + tag_count - k) % tag_count;
+end;
+
+procedure rotate(k: seq_t);
+var
+  old_replay: array [entry_t] of tag_t;
+  old_prefetch: array [slot_t] of tag_t;
+  full: 0..tag_count - 1;
+begin
+  full := shift_tag(wr_ptr + (wr_lap ? seq_count : 0), k);
+  wr_ptr := full % seq_count;
+  wr_lap := full >= seq_count;
+  full := shift_tag(expected + (expected_lap ? seq_count : 0), k);
+  expected := full % seq_count;
+  expected_lap := full >= seq_count;
+  send_ptr := shift_seq(send_ptr, k);
+  fetch_ptr := shift_seq(fetch_ptr, k);
+  high_ptr := shift_seq(high_ptr, k);
+  ack_ptr := shift_seq(ack_ptr, k);
+  order_head := shift_seq(order_head, k);
+  wire_next := shift_seq(wire_next, k);
+
+  old_replay := replay;
+  for e: entry_t do
+    if isundefined(old_replay[e]) then
+      undefine replay[(e + seq_count - k) % entries];
+    else
+      replay[(e + seq_count - k) % entries] := shift_tag(old_replay[e], k);
+    endif;
+  endfor;
+  old_prefetch := prefetch;
+  for slot: slot_t do
+    if isundefined(old_prefetch[slot]) then
+      undefine prefetch[(slot + seq_count - k) % prefetch_depth];
+    else
+      prefetch[(slot + seq_count - k) % prefetch_depth] := shift_tag(old_prefetch[slot], k);
+    endif;
+  endfor;
+  if !isundefined(read_slot) then
+    read_slot := (read_slot + seq_count - k) % prefetch_depth;
   endif;
-  send_ptr := next(send_ptr);
+  if !isundefined(read_data) then
+    read_data := shift_tag(read_data, k);
+  endif;
+
+  if ack_held then
+    ack_in.seq := shift_seq(ack_in.seq, k);
+  endif;
+  if egress_valid then
+    egress.seq := shift_seq(egress.seq, k);
+    egress.tag := shift_tag(egress.tag, k);
+  endif;
+  for j: 0..link_depth - 1 do
+    if j < down_count then
+      down[j].seq := shift_seq(down[j].seq, k);
+      down[j].tag := shift_tag(down[j].tag, k);
+    endif;
+    if j < up_count then
+      up[j].seq := shift_seq(up[j].seq, k);
+    endif;
+  endfor;
 end;
 
 startstate
 begin
   wr_ptr := 0;
   send_ptr := 0;
+  fetch_ptr := 0;
   high_ptr := 0;
   ack_ptr := 0;
-  ret_ptr := 0;
   issue_valid := false;
+  issue_held := false;
   undefine replay;
-  undefine window;
-  read_kind := idle;
-  undefine read_seq;
+  ack_held := false;
+  undefine ack_in;
+  ack_advance := 0;
+  rewind := false;
+  fetch_pending := false;
+  retry_pending := false;
+  head_made := false;
+  undefine read_slot;
   undefine read_data;
+  head_sent := false;
+  head_parked := false;
   undefine prefetch;
   prefetch_count := 0;
   egress_valid := false;
   undefine egress;
-  retire_valid := false;
-  ack_valid := false;
-  undefine ack_in;
+  order_head := 0;
+  acked := 0;
   undefine down;
   down_count := 0;
   undefine up;
@@ -128,196 +239,351 @@ begin
   ack_due := false;
   wr_lap := false;
   expected_lap := false;
-  retired := false;
+  ack_genuine := false;
+  read_met_write := false;
+  wire_next := 0;
+  old_pending := false;
 end;
 
--- one clock edge of the port
---   arrive      a descriptor for the issue register
+-- one clock edge of the port, with the inputs of the cycle before it
+--   arrive      issue input for the next cycle, if the port and the order FIFO
+--               have room
 --   ready       eg_ready
---   room        coalescer takes the retirement register
---   take        acknowledge register captures the head of the up link
---   foreign     acknowledge input holds a foreign retry this cycle, 1 or 3 behind
---               ack_ptr, or 1 or 3 ahead of high_ptr
-ruleset arrive: boolean; ready: boolean; room: boolean; take: boolean;
-        foreign: 0..4 do
+--   take        the ack_ pins carry the head of the up link
+--   foreign     the ack_ pins carry a foreign retry, 1 or 3 behind ack_ptr or
+--               1 or 3 ahead of high_ptr as the window is checked
+ruleset arrive: boolean; ready: boolean; take: boolean; foreign: 0..4 do
 rule "clock"
   (ready -> egress_valid & down_count < link_depth) &
-  (room -> retire_valid) &
   (take -> up_count > 0) &
-  (foreign != 0 -> !ack_valid)
+  (foreign != 0 -> !take)
 ==>
 var
-  present: boolean;
-  genuine: boolean;
-  value: seq_t;
-  retry: boolean;
-  accept: boolean;
-  go_back: boolean;
-  egress_free: boolean;
-  pop: boolean;
-  bypass: boolean;
-  send_read: boolean;
-  retire_free: boolean;
-  retire_want: boolean;
-  from_window: boolean;
-  retire_window: boolean;
-  retire_read: boolean;
-  land_send: boolean;
-  land_retire: boolean;
-  write_entry: entry_t;
-  i: 0..link_depth;
+  held_seq: seq_t;
+  ack_offset: seq_t;
+  ack_take: boolean;
+  retry_take: boolean;
+  retry_hold: boolean;
+  rewind_request: boolean;
+  fetch_point: seq_t;
+  head_issue: boolean;
+  head_ready: boolean;
+  head_take: boolean;
+  head_read: boolean;
+  follow_seq: seq_t;
+  follow_read: boolean;
+  fetch_restart: seq_t;
+  send_base: seq_t;
+  fetch_base: seq_t;
+  prefetch_base: 0..prefetch_depth;
+  landing: boolean;
+  eg_open: boolean;
+  eg_free: boolean;
+  issue_next: boolean;
+  bypass_ready: boolean;
+  load_prefetch: boolean;
+  load_read: boolean;
+  eg_load: boolean;
+  prefetch_pop: boolean;
+  prefetch_push: boolean;
+  fetch_bypass_held: boolean;
+  fetch_bypass_free: boolean;
+  fetch_backlog: boolean;
+  fetch_read_held: boolean;
+  fetch_read_free: boolean;
+  fetch_bypass: boolean;
+  fetch_read: boolean;
+  fetch_granted: boolean;
+  fetch_advance: boolean;
+  high_step: boolean;
+  ack_after_edge: seq_t;
+  high_after_edge: seq_t;
+  pin_valid: boolean;
+  pin: ack_t;
+  pin_retry: boolean;
+  pin_clean: boolean;
+  read_enable: boolean;
+  read_seq: seq_t;
+  old_words: 0..2;
+  s: seq_t;
+  retire: 0..2;
 begin
-  -- acknowledge input
-  present := ack_valid | foreign != 0;
-  genuine := ack_valid;
-  retry := false;
-  if ack_valid then
-    value := ack_in.seq;
-    retry := ack_in.retry;
-  elsif foreign != 0 then
-    switch foreign
-      case 1: value := (ack_ptr + seq_count - 1) % seq_count;
-      case 2: value := (ack_ptr + seq_count - 3) % seq_count;
-      case 3: value := (high_ptr + 1) % seq_count;
-      else value := (high_ptr + 3) % seq_count;
-    endswitch;
-    retry := true;
+  held_seq := (wr_ptr + seq_count - 1) % seq_count;
+
+  -- acknowledgement register and window
+  ack_take := false;
+  retry_take := false;
+  retry_hold := false;
+  rewind_request := false;
+  undefine ack_offset;
+  if rewind then
+    fetch_point := ack_ptr;
+  else
+    fetch_point := fetch_ptr;
   endif;
-  accept := present & distance(ack_ptr, value) <= distance(ack_ptr, high_ptr);
-  if present then
-    if genuine then
-      assert accept "partner acknowledgement dropped";
+  if ack_held then
+    ack_offset := distance(ack_ptr, ack_in.seq);
+    ack_take := ack_offset <= distance(ack_ptr, high_ptr);
+    retry_take := ack_take & ack_in.retry;
+    retry_hold := ack_in.retry;
+    rewind_request := ack_take & (ack_in.retry | ack_offset > distance(ack_ptr, fetch_point));
+    if ack_genuine then
+      assert ack_take "partner acknowledgement dropped";
     else
-      assert !accept "foreign acknowledgement taken";
+      assert !ack_take "foreign acknowledgement taken";
     endif;
   endif;
 
-  -- an acknowledge past send_ptr also restarts sending there, because the
-  -- entries below it may already be retired and their slots written again
-  go_back := accept & (retry | distance(ack_ptr, value) > distance(ack_ptr, send_ptr));
+  -- first resent entry, from the read of the last edge or the issue register
+  head_issue := false;
+  undefine follow_seq;
+  follow_read := false;
+  if retry_hold then
+    head_issue := issue_held & held_seq = ack_in.seq;
+    follow_seq := next(ack_in.seq);
+    follow_read := (head_made | head_issue) & follow_seq != wr_ptr &
+                   !(issue_valid & same_row(follow_seq, wr_ptr));
+  endif;
+  head_ready := retry_hold & (head_made | head_issue);
+  if retry_window_check then
+    head_take := retry_take & head_ready;
+  else
+    head_take := head_ready;
+  endif;
+  head_read := head_take & head_made;
 
-  -- decisions
-  egress_free := !egress_valid | ready;
-  pop := prefetch_count > 0 & egress_free & !go_back;
-  bypass := issue_valid & send_ptr = wr_ptr & prefetch_count = 0 &
-            read_kind != sending & !go_back & egress_free;
-  send_read := send_ptr != wr_ptr & !go_back &
-               prefetch_count + (read_kind = sending ? 1 : 0) - (pop ? 1 : 0) < prefetch_depth;
-  retire_free := !retire_valid | room;
-  retire_want := ret_ptr != ack_ptr & retire_free & read_kind != retiring;
-  from_window := distance(ret_ptr, wr_ptr) <= window_size;
-  retire_window := retire_want & from_window;
-  retire_read := retire_want & !from_window & !send_read;
-  land_send := read_kind = sending & !go_back;
-  land_retire := read_kind = retiring;
-  write_entry := wr_ptr % entries;
+  -- restart one edge after the acknowledgement register
+  if retry_pending then
+    fetch_restart := (ack_ptr + 2) % seq_count;
+  elsif head_sent | head_parked then
+    fetch_restart := next(ack_ptr);
+  else
+    fetch_restart := ack_ptr;
+  endif;
+  if rewind then
+    send_base := head_sent ? next(ack_ptr) : ack_ptr;
+    fetch_base := fetch_restart;
+    prefetch_base := head_parked ? 1 : 0;
+    landing := retry_pending;
+  else
+    send_base := send_ptr;
+    fetch_base := fetch_ptr;
+    prefetch_base := prefetch_count;
+    landing := fetch_pending;
+  endif;
 
-  -- egress and prefetch
+  -- egress and read port decisions, both ways of eg_ready
+  assert !(retry_hold & landing) "read landing beside a retry";
+  eg_open := !egress_valid | ready;
+  eg_free := eg_open & !retry_hold;
+  issue_next := issue_held & fetch_base = held_seq & !landing;
+  bypass_ready := issue_next & send_base = held_seq;
+  load_prefetch := prefetch_base != 0;
+  load_read := prefetch_base = 0 & landing;
+  eg_load := eg_free & (load_prefetch | load_read | bypass_ready);
+  prefetch_pop := eg_free & load_prefetch;
+
+  fetch_bypass_held := issue_next & prefetch_base < prefetch_depth;
+  fetch_bypass_free := fetch_bypass_held & !bypass_ready;
+  fetch_backlog := fetch_base != wr_ptr & !retry_hold;
+  fetch_read_held := fetch_backlog & prefetch_base + (landing ? 1 : 0) < prefetch_depth &
+                     !fetch_bypass_held;
+  fetch_read_free := fetch_backlog & !bypass_ready & !fetch_bypass_free;
+  fetch_bypass := eg_free ? fetch_bypass_free : fetch_bypass_held;
+  fetch_read := eg_free ? fetch_read_free : fetch_read_held;
+  prefetch_push := (landing & !(eg_free & load_read)) | fetch_bypass;
+
+  high_step := eg_load & send_base = high_ptr;
+  if eg_open & head_take then
+    high_step := high_step | ack_in.seq = high_ptr;
+  endif;
+  if ack_take then
+    ack_after_edge := ack_in.seq;
+  else
+    ack_after_edge := ack_ptr;
+  endif;
+  high_after_edge := high_step ? next(high_ptr) : high_ptr;
+
+  -- ack_ pins of this cycle
+  pin_valid := take | foreign != 0;
+  undefine pin;
+  if take then
+    pin := up[0];
+  elsif foreign != 0 then
+    switch foreign
+      case 1: pin.seq := (ack_after_edge + seq_count - 1) % seq_count;
+      case 2: pin.seq := (ack_after_edge + seq_count - 3) % seq_count;
+      case 3: pin.seq := (high_after_edge + 1) % seq_count;
+      else pin.seq := (high_after_edge + 3) % seq_count;
+    endswitch;
+    pin.retry := true;
+  endif;
+  pin_retry := pin_valid & pin.retry;
+  pin_clean := false;
+  if pin_retry then
+    pin_clean := pin.seq != (issue_valid ? next(wr_ptr) : wr_ptr) &
+                 !(issue_valid & same_row(pin.seq, wr_ptr));
+  endif;
+
+  -- a retry on the pins takes the read port from a sending read
+  fetch_granted := fetch_read & !pin_retry;
+  fetch_advance := (eg_free ? (bypass_ready | fetch_bypass_free) : fetch_bypass_held) | fetch_granted;
+  read_enable := pin_retry | follow_read | fetch_read;
+  undefine read_seq;
+  if pin_retry then
+    read_seq := pin.seq;
+  elsif retry_hold then
+    read_seq := follow_seq;
+  elsif fetch_read then
+    read_seq := fetch_base;
+  endif;
+
+  -- eg_ pins: old descriptors, then every descriptor in order
   if ready then
+    if old_pending then
+      old_pending := false;
+    else
+      assert egress.seq = wire_next "descriptor out of order";
+      wire_next := next(wire_next);
+    endif;
     down[down_count] := egress;
     down_count := down_count + 1;
   endif;
-  if pop then
-    egress := prefetch[0];
+
+  -- egress register
+  if eg_load then
+    if load_prefetch then
+      egress.tag := prefetch[send_base % prefetch_depth];
+    elsif load_read then
+      use_read_data();
+      egress.tag := read_data;
+    else
+      egress.tag := tag_of(held_seq);
+    endif;
+    egress.seq := send_base;
     egress_valid := true;
-    for j: 0..prefetch_depth - 1 do
-      if j + 1 < prefetch_depth then
-        prefetch[j] := prefetch[j + 1];
-      else
-        undefine prefetch[j];
-      endif;
-    endfor;
-    prefetch_count := prefetch_count - 1;
-  elsif bypass then
-    egress.seq := wr_ptr;
-    egress.tag := tag_of(wr_ptr);
+    check_load(egress.seq, egress.tag);
+  elsif eg_open & head_take then
+    if head_read then
+      use_read_data();
+      egress.tag := read_data;
+    else
+      egress.tag := tag_of(held_seq);
+    endif;
+    egress.seq := ack_in.seq;
     egress_valid := true;
-    advance_send();
+    check_load(egress.seq, egress.tag);
   elsif ready then
     egress_valid := false;
     undefine egress;
   endif;
 
-  -- read data lands
-  if land_send then
-    assert prefetch_count < prefetch_depth "prefetch overflow";
-    prefetch[prefetch_count].seq := read_seq;
-    prefetch[prefetch_count].tag := read_data;
-    prefetch_count := prefetch_count + 1;
+  -- prefetch buffer
+  if prefetch_pop then
+    undefine prefetch[send_base % prefetch_depth];
   endif;
-  if land_retire then
-    assert read_data = tag_of(read_seq) "retired with the wrong handle";
+  if landing & !(eg_free & load_read) then
+    use_read_data();
+    prefetch[read_slot] := read_data;
+  endif;
+  if fetch_bypass then
+    prefetch[held_seq % prefetch_depth] := tag_of(held_seq);
+  endif;
+  if !eg_open & head_take then
+    if head_read then
+      use_read_data();
+      prefetch[ack_in.seq % prefetch_depth] := read_data;
+    else
+      prefetch[ack_in.seq % prefetch_depth] := tag_of(held_seq);
+    endif;
+  endif;
+  assert prefetch_base + (prefetch_push ? 1 : 0) - (prefetch_pop ? 1 : 0) <= prefetch_depth
+    "prefetch overflow";
+  prefetch_count := prefetch_base + (prefetch_push ? 1 : 0) - (prefetch_pop ? 1 : 0);
+
+  -- read issue, X for a row written at the same edge
+  read_met_write := false;
+  undefine read_data;
+  undefine read_slot;
+  if read_enable then
+    read_slot := read_seq % prefetch_depth;
+    if issue_valid & same_row(read_seq, wr_ptr) then
+      read_met_write := true;
+    elsif !isundefined(replay[read_seq % entries]) then
+      read_data := replay[read_seq % entries];
+    endif;
   endif;
 
-  -- retirement from the handle window
-  if retire_window then
-    assert partner_has(ret_ptr) "retired before the partner has it";
-    assert window[ret_ptr % window_size] = tag_of(ret_ptr) "retired with the wrong handle";
-    undefine window[ret_ptr % window_size];
-    undefine replay[ret_ptr % entries];
-    ret_ptr := next(ret_ptr);
-  endif;
-
-  -- read issue
-  if send_read then
-    read_kind := sending;
-    read_seq := send_ptr;
-    if issue_valid & send_ptr % entries = write_entry then
-      undefine read_data;
-    else
-      read_data := replay[send_ptr % entries];
-    endif;
-    advance_send();
-  elsif retire_read then
-    assert partner_has(ret_ptr) "retired before the partner has it";
-    read_kind := retiring;
-    read_seq := ret_ptr;
-    if issue_valid & ret_ptr % entries = write_entry then
-      undefine read_data;
-    else
-      read_data := replay[ret_ptr % entries];
-    endif;
-    undefine replay[ret_ptr % entries];
-    ret_ptr := next(ret_ptr);
+  -- slice retirement counts the acknowledgements of the previous edge
+  if acked < 2 then
+    retire := acked;
   else
-    read_kind := idle;
-    undefine read_seq;
-    undefine read_data;
+    retire := 2;
   endif;
+  for j: 1..2 do
+    if j <= retire then
+      assert order_head != ack_ptr "retired before acknowledgement";
+      assert partner_has(order_head) "retired before the partner has it";
+      order_head := next(order_head);
+    endif;
+  endfor;
+  acked := acked - retire + ack_advance;
 
-  -- acknowledge and go back
-  if accept then
-    ack_ptr := value;
+  -- acknowledgement frees entries
+  ack_advance := 0;
+  if ack_take then
+    for j: 0..entries - 1 do
+      if j < ack_offset then
+        s := (ack_ptr + j) % seq_count;
+        assert !isundefined(replay[s % entries]) "entry freed twice";
+        undefine replay[s % entries];
+      endif;
+    endfor;
+    ack_advance := ack_offset;
   endif;
-  if go_back then
-    send_ptr := value;
-    undefine prefetch;
-    prefetch_count := 0;
-  endif;
-
-  -- retirement register
-  retired := retire_window | retire_read;
-  retire_valid := (retire_valid & !room) | retire_window | land_retire;
 
   -- replay write
   if issue_valid then
-    assert distance(ret_ptr, wr_ptr) < entries "entry overwritten before retirement";
-    assert isundefined(replay[write_entry]) "entry overwritten before retirement";
-    replay[write_entry] := tag_of(wr_ptr);
-    window[wr_ptr % window_size] := tag_of(wr_ptr);
+    assert distance(ack_after_edge, wr_ptr) < entries "entry overwritten before acknowledgement";
+    assert isundefined(replay[wr_ptr % entries]) "entry overwritten before acknowledgement";
+    replay[wr_ptr % entries] := tag_of(wr_ptr);
     if wr_ptr = seq_count - 1 then
       wr_lap := !wr_lap;
     endif;
     wr_ptr := next(wr_ptr);
   endif;
 
-  -- issue register
-  issue_valid := arrive & distance(ret_ptr, wr_ptr) < entries;
+  -- pointers and control
+  ack_ptr := ack_after_edge;
+  high_ptr := high_after_edge;
+  send_ptr := (send_base + (eg_load ? 1 : 0)) % seq_count;
+  fetch_ptr := (fetch_base + (fetch_advance ? 1 : 0)) % seq_count;
+  issue_held := issue_valid;
+  fetch_pending := fetch_granted;
+  retry_pending := follow_read & !pin_retry;
+  head_made := pin_retry & pin_clean;
+  head_sent := eg_open & head_take;
+  head_parked := !eg_open & head_take;
+  rewind := rewind_request;
 
-  -- acknowledge register
+  -- a restart allows the descriptor in the egress register after the
+  -- acknowledgement edge, and without a retry the next one too
+  if rewind_request then
+    old_words := (ready ? 1 : 0) + ((egress_valid & !head_sent) ? 1 : 0);
+    assert old_words <= (ack_in.retry ? 1 : 2) "more old descriptors than the interface allows";
+    old_pending := egress_valid & !head_sent;
+    wire_next := ack_in.seq;
+  endif;
+
+  -- acknowledgement register
+  ack_held := pin_valid;
+  ack_genuine := take;
+  if pin_valid then
+    ack_in := pin;
+  else
+    undefine ack_in;
+  endif;
   if take then
-    ack_in := up[0];
-    ack_valid := true;
     for j: 0..link_depth - 1 do
       if j + 1 < link_depth then
         up[j] := up[j + 1];
@@ -326,10 +592,41 @@ begin
       endif;
     endfor;
     up_count := up_count - 1;
-  else
-    ack_valid := false;
-    undefine ack_in;
   endif;
+
+  -- issue input, needs port room and order FIFO room
+  issue_valid := arrive & distance(ack_ptr, wr_ptr) < entries &
+                 distance(order_head, wr_ptr) < order_depth;
+
+  -- registers that the restart overrides, and prefetch entries outside the
+  -- buffer, are never read, so they are cleared to keep the state space down
+  if rewind then
+    send_ptr := ack_ptr;
+    fetch_ptr := ack_ptr;
+    prefetch_count := 0;
+    fetch_pending := false;
+  else
+    retry_pending := false;
+    head_sent := false;
+    head_parked := false;
+  endif;
+  for slot: slot_t do
+    if rewind then
+      if !(head_parked & ack_ptr % prefetch_depth = slot) then
+        undefine prefetch[slot];
+      endif;
+    elsif prefetch_count = 0 | (prefetch_count = 1 & send_ptr % prefetch_depth != slot) then
+      undefine prefetch[slot];
+    endif;
+  endfor;
+  if !(fetch_pending | retry_pending | head_made) then
+    read_met_write := false;
+    undefine read_data;
+    undefine read_slot;
+  endif;
+
+  -- every sequence number is taken relative to ack_ptr
+  rotate(ack_ptr);
 end;
 end;
 
@@ -386,15 +683,36 @@ end;
 end;
 
 invariant "pointer order"
-  distance(ret_ptr, ack_ptr) <= distance(ret_ptr, high_ptr) &
-  distance(ret_ptr, high_ptr) <= distance(ret_ptr, wr_ptr) &
-  distance(ret_ptr, wr_ptr) <= entries;
+  distance(ack_ptr, high_ptr) <= distance(ack_ptr, wr_ptr) &
+  distance(ack_ptr, wr_ptr) <= entries &
+  distance(order_head, ack_ptr) <= distance(order_head, wr_ptr) &
+  distance(order_head, wr_ptr) <= order_depth;
 
-invariant "send_ptr inside the window"
-  distance(ack_ptr, send_ptr) <= distance(ack_ptr, high_ptr);
+-- send_ptr may lag ack_ptr while acknowledged entries already taken still leave
+invariant "send and fetch pointers"
+  distance(ack_ptr, fetch_ptr) <= distance(ack_ptr, wr_ptr) &
+  distance(send_ptr, fetch_ptr) <= prefetch_depth &
+  distance(send_ptr, high_ptr) <= distance(send_ptr, wr_ptr);
+
+invariant "taken entries in the prefetch buffer or the read in flight"
+  !rewind -> distance(send_ptr, fetch_ptr) = prefetch_count + (fetch_pending ? 1 : 0);
 
 invariant "partner inside the window"
   distance(ack_ptr, expected) <= distance(ack_ptr, high_ptr);
 
+invariant "every acknowledged entry counted once"
+  distance(order_head, ack_ptr) = acked + ack_advance;
+
+invariant "acknowledged entries freed"
+  forall s: seq_t do
+    distance(ack_ptr, s) < distance(ack_ptr, wr_ptr) ->
+      (!isundefined(replay[s % entries]) & replay[s % entries] = tag_of(s))
+  endforall &
+  forall e: entry_t do
+    !isundefined(replay[e]) ->
+      distance(ack_ptr, (ack_ptr + (e + entries - ack_ptr % entries) % entries) % seq_count)
+        < distance(ack_ptr, wr_ptr)
+  endforall;
+
 liveness "retirement always goes on"
-  retired | ret_ptr = wr_ptr;
+  order_head = wr_ptr;

@@ -9,8 +9,13 @@ rumur --threads $(MODEL_THREADS) --pack-state off -o $(MODEL_OUT)/$(1).c $(2)
 cc -O2 -mcx16 -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
 endef
 
-# the slot-compare variant must fail, first on the undefined read and, with that
-# check off, on the count itself
+# each variant must fail with its own message: the link taking the first resent
+# entry of a retry outside the window, and the slot-compare bank, first on the
+# undefined read and, with that check off, on the count itself, and the order model
+# on the second retirement of a port in both head writes and on two retirements
+# into one bank queue
+# the order model's liveness runs apart at order FIFO depths of 1, because the
+# final liveness pass of the verifier is single-threaded
 .PHONY: model
 model:
 	mkdir -p $(MODEL_OUT)
@@ -18,6 +23,13 @@ model:
 	$(call model_check,link,$(MODEL_SRC)/link.m)
 	timeout $(MODEL_LIMIT) $(MODEL_OUT)/link > $(MODEL_OUT)/link.log 2>&1
 	grep -q "No error found" $(MODEL_OUT)/link.log
+
+	sed 's/^  retry_window_check: true;/  retry_window_check: false;/' $(MODEL_SRC)/link.m > $(MODEL_OUT)/link_window.m
+	grep -q "^  retry_window_check: false;" $(MODEL_OUT)/link_window.m
+	$(call model_check,link_window,$(MODEL_OUT)/link_window.m)
+	status=0; timeout $(MODEL_LIMIT) $(MODEL_OUT)/link_window > $(MODEL_OUT)/link_window.log 2>&1 || status=$$?; \
+	  test $$status -eq 1
+	grep -q "descriptor loaded with the wrong handle" $(MODEL_OUT)/link_window.log
 
 	$(call model_check,count_bank,$(MODEL_SRC)/count_bank.m)
 	timeout $(MODEL_LIMIT) $(MODEL_OUT)/count_bank > $(MODEL_OUT)/count_bank.log 2>&1
@@ -36,3 +48,30 @@ model:
 	status=0; timeout $(MODEL_LIMIT) $(MODEL_OUT)/count_bank_slots_value > $(MODEL_OUT)/count_bank_slots_value.log 2>&1 || status=$$?; \
 	  test $$status -eq 1
 	grep -q "count differs from sets minus decrements" $(MODEL_OUT)/count_bank_slots_value.log
+
+	$(call model_check,order,$(MODEL_SRC)/order.m)
+	timeout $(MODEL_LIMIT) $(MODEL_OUT)/order > $(MODEL_OUT)/order.log 2>&1
+	grep -q "No error found" $(MODEL_OUT)/order.log
+
+	sed 's/^  liveness_check: false;/  liveness_check: true;/; s/^  slice_depth: 2;/  slice_depth: 1;/; s/^  top_depth: 2;/  top_depth: 1;/' \
+	  $(MODEL_SRC)/order.m > $(MODEL_OUT)/order_live.m
+	grep -q "^  liveness_check: true;" $(MODEL_OUT)/order_live.m
+	grep -q "^  slice_depth: 1;" $(MODEL_OUT)/order_live.m
+	grep -q "^  top_depth: 1;" $(MODEL_OUT)/order_live.m
+	$(call model_check,order_live,$(MODEL_OUT)/order_live.m)
+	timeout $(MODEL_LIMIT) $(MODEL_OUT)/order_live > $(MODEL_OUT)/order_live.log 2>&1
+	grep -q "No error found" $(MODEL_OUT)/order_live.log
+
+	sed 's/^  both_check: true;/  both_check: false;/' $(MODEL_SRC)/order.m > $(MODEL_OUT)/order_both.m
+	grep -q "^  both_check: false;" $(MODEL_OUT)/order_both.m
+	$(call model_check,order_both,$(MODEL_OUT)/order_both.m)
+	status=0; timeout $(MODEL_LIMIT) $(MODEL_OUT)/order_both > $(MODEL_OUT)/order_both.log 2>&1 || status=$$?; \
+	  test $$status -eq 1
+	grep -q "slice retired a write before every member acknowledged it" $(MODEL_OUT)/order_both.log
+
+	sed 's/^  same_bank_check: true;/  same_bank_check: false;/' $(MODEL_SRC)/order.m > $(MODEL_OUT)/order_bank.m
+	grep -q "^  same_bank_check: false;" $(MODEL_OUT)/order_bank.m
+	$(call model_check,order_bank,$(MODEL_OUT)/order_bank.m)
+	status=0; timeout $(MODEL_LIMIT) $(MODEL_OUT)/order_bank > $(MODEL_OUT)/order_bank.log 2>&1 || status=$$?; \
+	  test $$status -eq 1
+	grep -q "bank queue overflow" $(MODEL_OUT)/order_bank.log
