@@ -44,3 +44,5 @@ top_phys_05,2026-12-21,c145f77,mre_top,signoff,0.027,0.000,-0.005,0,0,5118.5,299
 slice_route_07,2026-12-21,c145f77-dirty,mre_slice,route,0.000,0.000,0.015,0,0,4454.1,28360,slice height cut to 95.31 um: placed 52.9% and routed 55.3%
 top_route_06,2026-12-21,c145f77-dirty,mre_top,route,0.000,0.000,0.007,0,0,5398.0,33629,offset reserves 10 ps hold and 5 ps setup; engine 553.80 x 199.80 um; sign-off slack alone: setup +8.5 ps and hold +6.1 ps
 flat_04,2026-12-21,c145f77-dirty,both,flat,0.000,0.000,0.008,,,,,setup +14.1 ps and hold +7.7 ps flat in both modes; 0 pin checks over budget (runs/budget_record_04.txt)
+slice_signoff_03,2026-12-21,b3fcc07,mre_slice,signoff,0.034,0.000,0.014,0,0,4454.1,23256,full sign-off with --record: SIGNOFF PASS with 27 passed; IR 0.40%; mutants 26/30 and 17/20
+top_signoff_04,2026-12-21,b3fcc07,mre_top,signoff,0.008,0.000,0.006,0,0,5398.0,15544,full sign-off with --record: SIGNOFF PASS with 29 passed; IR 1.83%/2.02%; goals 1.0 write a cycle and 6 cycles; mutants 27/30 and 17/20

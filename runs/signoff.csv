@@ -1,40 +1,50 @@
 name,figure,value
-mre_slice,bench_cycles,11508
+mre_slice,bench_ack_delay_mean,4.17
+mre_slice,bench_cycles,61620
 mre_slice,bench_latency_cycles,6
+mre_slice,bench_port_share_max,0.5337
+mre_slice,bench_retry_delay_mean,4.97
 mre_slice,bench_retry_descriptors_per_cycle,1
-mre_slice,bench_slice_decrements_per_cycle,1.48
-mre_slice,bench_window_end_ns,5480.7
-mre_slice,bench_window_start_ns,1928.7
-mre_slice,bench_writes_per_cycle,0.4783
-mre_slice,cell_area_um2,5012.43
-mre_slice,core_area_um2,13019.9
-mre_slice,die_area_um2,13347.9
+mre_slice,bench_retry_share,0.1003
+mre_slice,bench_retry_turnaround_cycles,2
+mre_slice,bench_slice_decrements_per_cycle,1.73
+mre_slice,bench_window_end_ns,50120.5
+mre_slice,bench_window_start_ns,46568.5
+mre_slice,bench_writes_per_cycle,1
+mre_slice,cell_area_um2,4394.98
+mre_slice,core_area_um2,12107.5
+mre_slice,die_area_um2,12432.2
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.016033
+mre_slice,hold_slack_ns,0.014144
 mre_slice,period_ns,0.8888
-mre_slice,power_mw,89.3876
-mre_slice,setup_slack_ns,0.032864
-mre_slice,synth_cells,27261
-mre_slice,timed_endpoints,26760
-mre_slice,wire_length_um,253817
-mre_top,bench_cycles,11508
+mre_slice,power_mw,86.5382
+mre_slice,setup_slack_ns,0.034426
+mre_slice,synth_cells,23256
+mre_slice,timed_endpoints,25580
+mre_slice,wire_length_um,198665
+mre_top,bench_ack_delay_mean,4.17
+mre_top,bench_cycles,61620
 mre_top,bench_latency_cycles,6
+mre_top,bench_port_share_max,0.5337
+mre_top,bench_retry_delay_mean,4.97
 mre_top,bench_retry_descriptors_per_cycle,1
-mre_top,bench_slice_decrements_per_cycle,1.48
-mre_top,bench_window_end_ns,5480.7
-mre_top,bench_window_start_ns,1928.7
-mre_top,bench_writes_per_cycle,0.4783
-mre_top,cell_area_um2,3273.27
-mre_top,core_area_um2,111902
-mre_top,die_area_um2,112743
+mre_top,bench_retry_share,0.1003
+mre_top,bench_retry_turnaround_cycles,2
+mre_top,bench_slice_decrements_per_cycle,1.73
+mre_top,bench_window_end_ns,50120.5
+mre_top,bench_window_start_ns,46568.5
+mre_top,bench_writes_per_cycle,1
+mre_top,cell_area_um2,5191.46
+mre_top,core_area_um2,109810
+mre_top,die_area_um2,110649
 mre_top,excepted_endpoints,344
 mre_top,exceptions,18
-mre_top,hold_slack_ns,0.003986
+mre_top,hold_slack_ns,0.006084
 mre_top,max_delays_ns,5.7776
 mre_top,period_ns,0.8888
-mre_top,power_mw,414.665
-mre_top,setup_slack_ns,0.023252
-mre_top,synth_cells,16239
-mre_top,timed_endpoints,21726
-mre_top,wire_length_um,214966
+mre_top,power_mw,400.36
+mre_top,setup_slack_ns,0.008493
+mre_top,synth_cells,15544
+mre_top,timed_endpoints,37774
+mre_top,wire_length_um,235952
