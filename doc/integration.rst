@@ -2,12 +2,12 @@
 Bise-MRE integration
 =========================
 
-The engine ``mre_top`` is a hard block of 553.800 x 206.820 um in ASAP7 that
+The engine ``mre_top`` is a hard block of 553.800 x 199.800 um in ASAP7 that
 contains its four slices, which stand on a link strip along its south edge.
 The chip places one engine for each group of 32 ports. This manual gives what
 the chip needs to place, route, power, clock, time and test it. Figures come
-from the final databases of the routed slice (run ``slice_route_06``) and
-engine (run ``top_route_05``) and from flat timing of both (run ``flat_03``),
+from the final databases of the routed slice (run ``slice_route_07``) and
+engine (run ``top_route_06``) and from flat timing of both (run ``flat_04``),
 unless another run is named with them. Functions of the ports are specified
 in *Bise-MRE interface*, and the design in *Bise-MRE specification*.
 
@@ -64,13 +64,14 @@ area of the final DEF. It contains no rows for the chip's cells.
    * - Item
      - Value
    * - outline
-     - 553.800 x 206.820 um (23,075 x 0.024 um by 766 rows of 0.27 um)
+     - 553.800 x 199.800 um (23,075 x 0.024 um by 740 rows of 0.27 um)
    * - link strip
      - 12 rows (3.24 um) along the south edge, under the slice row, with one
        buffer for each port link
    * - slices
-     - ``u_slice0`` to ``u_slice3`` at x = 8.496, 143.952, 279.408 and
-       414.864 um, y = 3.24 um, the last two mirrored (MY)
+     - ``u_slice0`` to ``u_slice3``, 130.440 x 95.310 um each, at x = 8.496,
+       143.952, 279.408 and 414.864 um, y = 3.24 um, the last two mirrored
+       (MY)
    * - top strip
      - north of the slices, with the group table and count banks near the
        centre
@@ -171,7 +172,7 @@ the slices' south edge at y = 3.24 um, and the band below the slices' first
 one starts 1.704 um above the die's edge. Band ``k`` covers y = 1.704 +
 4.608k um to 3.240 + 4.608k um, 1.536 um of each 4.608 um, which is the
 upper 24 of each 72 M6 tracks of the slices at a track pitch of 0.064 um.
-The outline holds 45 bands (k = 0 to 44, the last ending at 205.992 um),
+The outline holds 43 bands (k = 0 to 42, the last ending at 196.776 um),
 which run the full width of the engine.
 
 The engine draws nothing in a band, neither signal nor supply, in the slices,
@@ -208,9 +209,9 @@ straps, which continue down over the strip.
      - 15 x 5 for each rail, 36 um apart in x and y, the ``VSS`` sites
        offset from the ``VDD`` sites by 18 um in x and y
    * - ``VDD`` site centres
-     - x = 15.9 + 36i um, y = 22.41 + 36j um
+     - x = 15.9 + 36i um, y = 18.9 + 36j um
    * - ``VSS`` site centres
-     - x = 33.9 + 36i um, y = 40.41 + 36j um
+     - x = 33.9 + 36i um, y = 36.9 + 36j um
    * - pin shapes
      - 225 a rail, three a site: the M9 straps under a 16 um pad, each 1.8
        or 2.0 um wide and 16 um tall
@@ -220,13 +221,10 @@ three straps under it, not one point of the pad. The drop of the engine rests
 on that feed. One source point a bump roughly doubles the drop (see the
 specification, Power grid and IR drop).
 
-The static IR-drop limit of 3% of 0.7 V is shared between the levels, since
-their drops add. The engine takes 2.4% of it and leaves nothing to the chip
-below its M9 pins, which must be held at the supply.
-
-The sign-off figures below are those of the layouts before the link strip
-and the second architecture. The drop of the current layouts, the strip's
-grid included, has not been measured yet.
+The static IR-drop limit of 3% of 0.7 V is divided between the levels, since
+their drops add. The slice takes 0.6% from its M6 pins and the engine's own
+grid 2.4% from the bumps, which leaves nothing to the chip below the M9 pins.
+These must be held at the supply.
 
 .. list-table:: Static IR drop, share and sign-off figure
    :header-rows: 1
@@ -238,16 +236,24 @@ grid included, has not been measured yet.
      - Run
    * - slice, from its M6 pins
      - 0.6% (4.2 mV)
-     - 0.39% (2.76 mV)
-     - ``runs/slice_signoff_01.rst``
+     - 0.40% (2.83 mV)
+     - sign-off of commit b3fcc07, layout of ``slice_route_07``
    * - top, from the bumps
      - 2.4% (16.8 mV)
-     - 2.08% (14.54 mV)
-     - ``runs/top_route_03.rst``
+     - 2.02% (14.1 mV)
+     - sign-off of commit b3fcc07, layout of ``top_route_06``
 
-Both figures take every SRAM at its specified power, 4 mW for a
-``fakeregfile_128x64`` and 6 mW for the ``fakeram_256x128``, since the
-memories have no power view of their own. They are estimates.
+Each figure is that of the worse rail, ``VSS``; on ``VDD`` the slice drops
+2.82 mV and the engine 12.8 mV (1.83%). The engine's worst ``VSS`` point lies
+in ``u_slice3``, so the engine's figure already holds the slices' current.
+
+The sign-off takes each SRAM at the power of its Liberty view on the
+sustained workload plus its specified power, 4 mW for a
+``fakeregfile_128x64`` and 6 mW for the ``fakeram_256x128``. In the slice's
+sign-off each replay buffer draws 10.2 mW in this way (6.2 mW from the view),
+and the slice 86.5 mW in all on that workload at the typical corner; the
+engine with its four slices draws 400.4 mW. The figures are estimates, since neither source is a power model made for these
+memories.
 
 Clocks
 ======
@@ -276,7 +282,7 @@ states the mean arrival of each clock at its corner in its first lines, as
 measured in the hand-off constraints session on the final netlist and
 parasitics.
 
-.. list-table:: ``clk`` insertion delay from the pin (run ``top_route_05``, final database)
+.. list-table:: ``clk`` insertion delay from the pin (run ``top_route_06``, final database)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -284,22 +290,28 @@ parasitics.
      - slow
      - fast
    * - engine registers, mean
-     - 412.7 ps
-     - 248.5 ps
+     - 395.5 ps
+     - 241.3 ps
    * - engine registers, least and most
-     - 403.8 to 420.8 ps
-     - 242.1 to 255.2 ps
+     - 385.8 to 408.2 ps
+     - 232.9 to 249.0 ps
    * - skew of the port registers
-     - 4.8 ps
-     - 4.6 ps
+     - 12.2 ps
+     - 7.7 ps
    * - slices' ``clk`` pins, early arrival
-     - 217.3 to 224.3 ps
-     - 128.6 to 134.1 ps
+     - 183.6 to 195.7 ps
+     - 114.6 to 121.2 ps
 
-Flat timing with extracted wires at the slow corner (run ``flat_03``) puts
-the largest insertion from ``clk`` to any register at 441.1 ps against the
-595 ps budget, 233.7 to 241.1 ps to the slices' pins against 245 ps, and
-200.0 ps inside each slice against 350 ps. The typical corner and
+Each slice's ``clk`` pin may be fed through a buffer of its own beside the
+pin, chosen on the layout to split its port links' window between hold and
+setup. In run ``top_route_06`` ``u_slice0`` has none and ``u_slice1`` to
+``u_slice3`` have a ``BUFx6f_ASAP7_75t_SL`` each, so the clock reaches
+``u_slice0``'s pin about 10 ps sooner than the others' at the slow corner.
+
+Flat timing with extracted wires at the slow corner (run ``flat_04``) puts
+the largest insertion from ``clk`` to any register at 408.2 ps against the
+595 ps budget, 197.0 to 209.6 ps to the slices' pins against 245 ps, and at
+most 194.1 ps inside each slice against 350 ps. The typical corner and
 ``reg_clk`` have no figure from the current databases. The engine assumes 30
 ps of setup and 10 ps of hold uncertainty on both clocks, and 5% early and
 late derates on cells and nets, which the chip must not take again for the
@@ -352,11 +364,12 @@ one ``clk`` period and has no hold check. The resets are asynchronous at the
 pins and need no hold.
 
 The port links have the thinnest hold of the engine. Flat timing of the
-engine with its four slices met hold at FF by 5.1 ps and setup at SS by
-20.2 ps in func, and shift met both (run ``flat_03``). The link buffers give
-every south link at least 9 ps of hold at FF, and the slice budget record
-after the rebudget has no pin beyond its budget
-(``runs/budget_record_03.txt``). The chip must keep the minimum delay of 0 at
+engine with its four slices met hold at FF by 7.7 ps and setup at SS by
+14.1 ps in func, and shift met both (run ``flat_04``). Both figures are on
+the retry read's path from the ``ack_`` pins to a replay buffer's address.
+The link buffers give every south link at least 11.4 ps of hold at the slice
+pin at FF, and the slice budget record has no pin beyond its budget
+(``runs/budget_record_04.txt``). The chip must keep the minimum delay of 0 at
 every link pin, counted from the engine's mean arrival at the fast corner.
 
 Port links and retry
@@ -372,7 +385,9 @@ may take longer, with the same order of resent entries. A restart without
 earliest. The read address of a retry comes straight from the ``ack_seq``
 pins, so its path from the pins to the replay buffer is the tightest of the
 south inputs, and the chip must hold the 400 ps input budget on every
-``ack_`` pin.
+``ack_`` pin. With that budget the ``ack_`` inputs of ``u_slice0`` reach the
+slice's pins 443.5 ps after its mean clock arrival (run ``flat_04``), 1.5 ps
+inside the slice's own budget of 445 ps.
 
 Frees and back-pressure
 =======================
@@ -444,27 +459,33 @@ Scan is full scan with 20 chains. Chains 0 to 15 run through the slices, four
 to a slice, and chains 16 to 19 through the top. The four asynchronous-reset
 flip-flops of the two reset synchronizers are on no chain. Lengths are those
 of the stitching at placement of the current layouts (runs
-``slice_route_06`` and ``top_route_05``). Their sums match the scan
-flip-flops of the final netlists, 5,638 in the slice and 7,596 in the top,
-but the scan shift run has not traced the current netlists yet, so the
-polarity of each chain is not given.
+``slice_route_07`` and ``top_route_06``). Their sums match the scan
+flip-flops of the final netlists, 5,638 in the slice and 7,596 in the top.
+The scan shift simulation of the final netlists (``make scan-shift-top``)
+shifted every chain end to end and gives the polarity below. An inverting
+chain delivers at ``scan_out`` the complement of the bit shifted in at
+``scan_in``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 25 20 35 20
 
    * - Chains
      - Instance
      - Flip-flops
+     - Polarity
    * - 4s, 4s+2
      - ``u_slice`` ``s``
      - 1,409
+     - inverting
    * - 4s+1, 4s+3
      - ``u_slice`` ``s``
      - 1,410
+     - non-inverting
    * - 16 to 19
      - top
      - 1,899, of which 85 of chain 16 are ``reg_clk`` flip-flops
+     - inverting
 
 .. list-table:: Test pins
    :header-rows: 1
@@ -486,8 +507,8 @@ polarity of each chain is not given.
      - unused, bounded at 200 ps
      - 4.0 ns in and out, 0 hold
 
-In shift, flat timing found the engine's setup slack at 413.7 ps (SS) and its
-hold at 5.1 ps (FF) (run ``flat_03``).
+In shift, flat timing found the engine's setup slack at 426.2 ps (SS) and its
+hold at 7.7 ps (FF) (run ``flat_04``).
 
 Estimates
 =========
@@ -500,5 +521,5 @@ figure of a path through an SRAM is therefore an estimate, at every corner:
 * the replay buffer reads and writes in the slices,
 * the arcs of the slice and engine timing models that run through them.
 
-The IR-drop figures rest on the SRAMs' specified power and are estimates too
-(see Power).
+The IR-drop and power figures rest on the SRAMs' assumed power and are
+estimates too (see Power).
