@@ -1032,6 +1032,107 @@ module mre_tb;
     check_port_counters(port);
   endtask
 
+  // A retry at the next number still to be written, with every entry sent, is in the window and
+  // resends nothing. Right after a reset that number is 0 on every port.
+  task automatic retry_at_next_write();
+    longint unsigned sent[PORTS];
+    int unsigned retries[PORTS];
+
+    for (int p = 0; p < PORTS; p++) begin
+      sent[p] = port_transfers[p];
+      retries[p] = model.retry[p];
+      u_partners.inject_seq(p, model.next_seq(p), 1);
+    end
+    cycles(12);
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_transfers[p] != sent[p])
+        fail($sformatf("port %0d: %0d words sent after a retry at the next write %0d, none expected", p,
+                       port_transfers[p] - sent[p], model.next_seq(p)));
+      if (model.retry[p] - retries[p] != 1)
+        fail($sformatf("port %0d: the retry at the next write %0d was dropped", p, model.next_seq(p)));
+    end
+  endtask
+
+  // A retry moves the fetch back, and an acknowledgement past it then restarts sending while the egress
+  // is stalled. The prefetch fills during the stall, so once eg_ready rises the old word and the entries
+  // from ack_seq leave one a cycle.
+  task automatic restart_under_stall(int port);
+    bit [7:0] first;
+    longint unsigned release_edge;
+
+    u_partners.hold[port] = 1;
+    repeat (10)
+      void'(send(single_group[port]));
+    wait_sent();
+    wait_received(port, model.next_seq(port));
+    cycles(20);
+    first = u_partners.sent_value[port];
+    u_partners.stall[port] = 1;
+    u_partners.inject(port, 0, 1, 1);
+    u_partners.inject(port, 6, 0);
+    cycles(12);
+    record_edge.delete();
+    record_seq.delete();
+    record_port = port;
+    u_partners.stall[port] = 0;
+    release_edge = cycle + 2;
+    cycles(16);
+    record_port = -1;
+
+    if (record_edge.size() != 5) begin
+      fail($sformatf("port %0d: %0d words sent after a restart at %0d under a stall, 5 expected", port,
+                     record_edge.size(), 8'(first + 8'd6)));
+    end else begin
+      if (record_seq[0] != first)
+        fail($sformatf("port %0d: seq %0d left first after the stall, the old word %0d expected", port,
+                       record_seq[0], first));
+      for (int k = 0; k < 5; k++) begin
+        if (k > 0 && record_seq[k] != 8'(first + 8'd5 + 8'(k)))
+          fail($sformatf("port %0d: word %0d after the stall is seq %0d, %0d expected", port, k, record_seq[k],
+                         8'(first + 8'd5 + 8'(k))));
+        if (record_edge[k] != release_edge + longint'(k))
+          fail($sformatf("port %0d: seq %0d left at edge %0d, %0d for one a cycle after the stall", port,
+                         record_seq[k], record_edge[k], release_edge + longint'(k)));
+      end
+    end
+    u_partners.hold[port] = 0;
+    drain();
+  endtask
+
+  // A retry in the window at the entry whose replay write meets the read from the pins. The entry is
+  // taken from the issue register and leaves as an uncontended write would, 6 cycles after its ingress
+  // edge.
+  task automatic retry_at_write_edge(int port);
+    int handle;
+    bit [7:0] seq;
+    int unsigned retries;
+    int unsigned waited = 0;
+
+    drain();
+    retries = model.retry[port];
+    handle = send(single_group[port]);
+    if (handle < 0)
+      return;
+    accept_edge[handle] = 0;
+    while (accept_edge[handle] == 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    seq = model.next_seq(port) - 8'd1;
+    egress_edge[port][seq] = 0;
+    while (cycle < accept_edge[handle] + 3)
+      @(negedge clk);
+    if (cycle != accept_edge[handle] + 3)
+      fail($sformatf("port %0d: missed the write edge of seq %0d", port, seq));
+    u_partners.inject_seq(port, seq, 1);
+    cycles(12);
+    if (model.retry[port] - retries != 1)
+      fail($sformatf("port %0d: the retry at seq %0d on its write edge was dropped", port, seq));
+    if (egress_edge[port][seq] != accept_edge[handle] + 7)
+      fail($sformatf("port %0d: seq %0d, retried at its write edge, left %0d cycles after its ingress edge, 6 expected",
+                     port, seq, longint'(egress_edge[port][seq]) - longint'(accept_edge[handle]) - 1));
+  endtask
+
   task automatic inject_random_ack(int port);
     case ($urandom % 6)
       0: u_partners.inject(port, -3, 0);
@@ -1050,10 +1151,9 @@ module mre_tb;
     int all_group;
 
     start();
-    single_port_group(1);
-    single_port_group(2);
-    single_port_group(13);
-    single_port_group(30);
+    retry_at_next_write();
+    for (int p = 0; p < PORTS; p++)
+      single_port_group(p);
 
     second_retry_behind_ack(1);
 
@@ -1069,17 +1169,27 @@ module mre_tb;
     measure_turnaround(13, 2, worst_turnaround);
     measure_turnaround(30, 5, worst_turnaround);
     measure_turnaround(1, 12, worst_turnaround);
+    for (int p = 0; p < PORTS; p++)
+      if (!(p inside {1, 2, 13, 30}))
+        measure_turnaround(p, 3 + p % 3, worst_turnaround);
     drain();
     $display("FIGURE retry_turnaround_cycles %0d", worst_turnaround);
+    retry_at_next_write();
 
     // retries in consecutive cycles, and retries at the write pointer
     retry_pair(2, 0);
     retry_pair(13, 1);
     retry_pair(30, 0);
     retry_pair(1, 1);
+    for (int p = 0; p < 8; p++)
+      if (p != 1 && p != 2)
+        retry_pair(p, p % 2);
     drain();
-    single_port_group(6);
-    single_port_group(19);
+    for (int p = 0; p < PORTS; p++)
+      if (p < 8 || p % 8 == p / 8)
+        restart_under_stall(p);
+    for (int p = 0; p < PORTS; p++)
+      retry_at_write_edge(p);
     retry_at_write_pointer(6);
     retry_at_write_pointer(19);
     drain();
@@ -1382,6 +1492,77 @@ module mre_tb;
         check_reg(12'h820 + 12'(64 * s), word & ~32'h1, " (ERR_INJECT after a clean-copy injection)");
   endtask
 
+  // Single errors at every codeword position on each port of slice 0, and at every fourth position on
+  // the ports of the other slices, which take turns so that each port number meets every position. A
+  // port holds the 64 entries and resends them at once. Register accesses set the run's length here.
+  task automatic ecc_every_position();
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < 4; s++)
+        u_partners.hold[8 * s + i] = 1;
+      for (int position = 0; position < 64; position++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (s != 0 && position % 4 != (i + s) % 4)
+            continue;
+          write_reg(12'h820 + 12'(64 * s), {21'b0, 6'(position), 1'b0, 3'(i), 1'b1});
+          corrected[8 * s + i]++;
+        end
+        void'(send(lane_group[i]));
+        wait_sent();
+        cycles(6);
+      end
+      for (int s = 0; s < 4; s++)
+        wait_received(8 * s + i, model.next_seq(8 * s + i));
+      for (int s = 0; s < 4; s++)
+        u_partners.rewind_request[8 * s + i] = 1;
+      cycles(2);
+      for (int s = 0; s < 4; s++) begin
+        wait_received(8 * s + i, model.next_seq(8 * s + i));
+        u_partners.hold[8 * s + i] = 0;
+      end
+      drain();
+    end
+  endtask
+
+  // one entry with a single error read back by each retry of a burst, one a cycle, until ECC [15:0] and
+  // RETRY saturate on every port
+  localparam int unsigned SATURATING_BURST = 65536;
+
+  task automatic ecc_saturate();
+    bit [7:0] seq[PORTS];
+    int unsigned waited = 0;
+
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        write_reg(12'h820 + 12'(64 * s), {21'b0, 6'($urandom % 64), 1'b0, 3'(i), 1'b1});
+        u_partners.hold[8 * s + i] = 1;
+        seq[8 * s + i] = model.next_seq(8 * s + i);
+      end
+      void'(send(lane_group[i]));
+      wait_sent();
+      cycles(6);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_received(p, model.next_seq(p));
+    for (int p = 0; p < PORTS; p++)
+      u_partners.burst(p, seq[p], SATURATING_BURST);
+    while (u_partners.retry_burst[PORTS - 1] != 0 && waited < SATURATING_BURST + 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    cycles(8);
+    for (int p = 0; p < PORTS; p++) begin
+      if (u_partners.retry_burst[p] != 0)
+        fail($sformatf("port %0d: %0d retries of the burst not sent", p, u_partners.retry_burst[p]));
+      u_partners.hold[p] = 0;
+      corrected[p] += SATURATING_BURST;
+    end
+    drain();
+  endtask
+
+  function automatic bit [15:0] saturated(int unsigned count);
+    return count > 32'hFFFF ? 16'hFFFF : 16'(count);
+  endfunction
+
   int other_group[8];
 
   task automatic test_ecc();
@@ -1403,9 +1584,10 @@ module mre_tb;
     ecc_count_up(260);
     ecc_resend_all(9);
     ecc_resend_all(39);
+    define_lane_groups();
+    ecc_every_position();
 
     // replay copies that are never read
-    define_lane_groups();
     for (int offset = 3; offset <= 5; offset++)
       for (int i = 0; i < 8; i++)
         ecc_clean_copy(i, offset, offset == 3);
@@ -1416,6 +1598,14 @@ module mre_tb;
       fail($sformatf("%0d handles held by the engine after the injected errors, none expected", u_buffers.in_engine));
     for (int p = 0; p < PORTS; p++)
       check_reg(slice_reg(p, 3), {16'(uncorrectable[p]), 16'(corrected[p])}, $sformatf(" (ECC of port %0d)", p));
+
+    // counters at their limit
+    ecc_saturate();
+    for (int p = 0; p < PORTS; p++) begin
+      check_reg(slice_reg(p, 3), {saturated(uncorrectable[p]), saturated(corrected[p])},
+                $sformatf(" (ECC of port %0d after a burst of retries)", p));
+      check_port_counters(p);
+    end
 
     // write-clears
     for (int s = 0; s < 4; s++) begin

@@ -43,6 +43,8 @@ module mre_tb_partners
   int unsigned ack_max = 8;
   int unsigned retry_permille = 0;
   bit rewind_request[N];
+  int unsigned retry_burst[N];
+  bit [7:0] retry_burst_seq[N];
 
   // link state
   bit [7:0] expected[N];
@@ -93,6 +95,8 @@ module mre_tb_partners
       stall[p] = 0;
       hold[p] = 0;
       rewind_request[p] = 0;
+      retry_burst[p] = 0;
+      retry_burst_seq[p] = 0;
       received[p] = 0;
       losses[p] = 0;
       duplicates[p] = 0;
@@ -114,6 +118,7 @@ module mre_tb_partners
       inject_queue[p].delete();
       accepted[p].delete();
       lost[p].delete();
+      retry_burst[p] = 0;
     end
     held_valid = '0;
   endfunction
@@ -171,7 +176,8 @@ module mre_tb_partners
   endfunction
 
   function automatic bit quiet(int p);
-    return ack_queue[p].size() == 0 && inject_queue[p].size() == 0 && !valid_q[p] && !rewind_request[p];
+    return ack_queue[p].size() == 0 && inject_queue[p].size() == 0 && !valid_q[p] && !rewind_request[p]
+           && retry_burst[p] == 0;
   endfunction
 
   function automatic bit all_quiet();
@@ -201,6 +207,12 @@ module mre_tb_partners
     entry.absolute = 1;
     entry.value = value;
     inject_queue[p].push_back(entry);
+  endfunction
+
+  // retries of one sequence number in consecutive cycles, leaving the receiver as it is
+  function automatic void burst(int p, bit [7:0] value, int unsigned count);
+    retry_burst_seq[p] = value;
+    retry_burst[p] = count;
   endfunction
 
   function automatic void forget_retries();
@@ -256,6 +268,14 @@ module mre_tb_partners
     ack_entry_t waiting[$];
     int unsigned back;
     int unsigned least_back;
+
+    if (retry_burst[p] != 0) begin
+      retry_burst[p]--;
+      valid_next[p] = 1;
+      seq_next[8*p +: 8] = retry_burst_seq[p];
+      retry_next[p] = 1;
+      return;
+    end
 
     if (rewind_request[p]) begin
       rewind_request[p] = 0;
