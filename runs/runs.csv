@@ -46,3 +46,5 @@ top_route_06,2026-12-21,c145f77-dirty,mre_top,route,0.000,0.000,0.007,0,0,5398.0
 flat_04,2026-12-21,c145f77-dirty,both,flat,0.000,0.000,0.008,,,,,setup +14.1 ps and hold +7.7 ps flat in both modes; 0 pin checks over budget (runs/budget_record_04.txt)
 slice_signoff_03,2026-12-21,b3fcc07,mre_slice,signoff,0.034,0.000,0.014,0,0,4454.1,23256,full sign-off with --record: SIGNOFF PASS with 27 passed; IR 0.40%; mutants 26/30 and 17/20
 top_signoff_04,2026-12-21,b3fcc07,mre_top,signoff,0.008,0.000,0.006,0,0,5398.0,15544,full sign-off with --record: SIGNOFF PASS with 29 passed; IR 1.83%/2.02%; goals 1.0 write a cycle and 6 cycles; mutants 27/30 and 17/20
+make_signoff_02,2026-12-22,d06fd4d,both,signoff,0.008,0.000,0.006,0,0,5398.0,15544,make signoff in a clean clone: both levels rebuilt to GDS; SIGNOFF PASS on both with the record matched (slice 28 and engine 30 checks); every own check and fault test passed; 68 min
+ci_d67bd2c,2026-12-22,d67bd2c,both,ci,,,,,,,,CI dry run on a clean clone: 10 passed and 0 failed; mutants slice 29/30 and 19/20 and engine 28/30 and 20/20 with the survivors' cases
