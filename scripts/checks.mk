@@ -38,15 +38,17 @@ check-insertion-slice: $(SLICE)/final/6_final.def
 check-insertion-top: $(TOP)/final/6_final.def
 	python3 scripts/check_insertion.py --figures $(TOP)/final/6_final.clock --limit-ps 595
 
-# every level from the RTL to GDS, sign-off of each, then the checks that sign-off does not make; outside CI
+# every level from the RTL to GDS, sign-off of each, then the checks that sign-off does not make; outside CI.
+# SIGNOFF_FLAGS passes options to both full runs: --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-top own-checks check-insertion-top
 
 $(BUILD)/signoff/mre_slice-full/report.json: $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.gds
-	signoff run $(SLICE_SIGNOFF) -j $(THREADS) --out $(@D)
+	signoff run $(SLICE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(@D)
 
 signoff-top: $(TOP)/final/6_final.def $(TOP)/final/mre_top.gds $(BUILD)/signoff/mre_slice-full/report.json \
 		$(foreach corner,slow typical fast,$(SLICE)/views/mre_slice_$(corner).lib)
-	signoff run signoff/mre_top.toml -j $(THREADS) --out $(BUILD)/signoff/mre_top-full
+	signoff run signoff/mre_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mre_top-full
 
 own-checks: check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
