@@ -56,6 +56,17 @@ $(TOP)/%: export BLACKBOXES = mre_slice
 $(TOP)/synth/mre_top.v: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl
 	$(call synthesize,mre_top,$(TOP_SDC),$(TOP)/synth,$(TOP_SOURCES))
 
+# Final parasitics of a level, extracted from its final DEF by OpenROAD as sign-off extracts them, for the
+# timing views, the hand-off and flat timing: the router's own extraction gave long nets about a tenth less
+# capacitance (tools/README.rst). $(call final_parasitics,def,spef,macros,block LEFs)
+# one Liberty file gives the units that the platform's RC settings are written in
+FINAL_UNITS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+FINAL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+final_parasitics = mkdir -p $(dir $(2)) && \
+	LEFS="$(FINAL_LEF) $(foreach macro,$(3),$(PLATFORM_DIR)/lef/$(macro).lef) $(4)" LIBERTY="$(FINAL_UNITS)" DEF=$(1) OUT=$(2) \
+	$(PIN) openroad -threads 1 -no_init -no_splash -exit flow/handoff/parasitics.tcl > $(2).log 2>&1 \
+	|| (tail -20 $(2).log; rm -f $(2); false)
+
 # pictures of the layouts
 pictures: runs/mre_slice_place.png
 

@@ -53,14 +53,9 @@ $(HANDOFF_WORK)/$(1)_abstract.lef: $(2)/6_final.def $$($(1)_BLOCK_LEF) flow/hand
 	$$(OPENROAD) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/$(1)_abstract.log 2>&1 \
 	|| (tail -20 $(HANDOFF_WORK)/$(1)_abstract.log; rm -f $$@; false)
 
-# ASAP7 has one set of extraction rules, so every corner gets the same parasitics
-$(HANDOFF_WORK)/$(1).spef: $(2)/6_final.def $$($(1)_BLOCK_LEF) $(HANDOFF_WORK)/liberty/stamp flow/handoff/parasitics.tcl \
-		flow/handoff/load.tcl
-	mkdir -p $$(@D) && LEFS="$$($(1)_LEFS)" LIBERTY="$$(call handoff_liberty,SS)" DEF=$$< OUT=$$@ \
-	$$(OPENROAD) flow/handoff/parasitics.tcl > $(HANDOFF_WORK)/$(1)_parasitics.log 2>&1 \
-	|| (tail -20 $(HANDOFF_WORK)/$(1)_parasitics.log; false)
-
-$$($(1)_OUT)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).spef
+# ASAP7 has one set of extraction rules, so every corner gets the same parasitics: the level's final ones,
+# extracted as sign-off extracts them (Makefile, final_parasitics)
+$$($(1)_OUT)/$(1)_%.spef: $(2)/$(1).spef
 	mkdir -p $$(@D) && cp $$< $$@
 
 # constraints of each mode and corner with every budget as a number, sourcing nothing
@@ -163,3 +158,58 @@ check-handoff-abstract-fault: $(SLICE)/views/mre_slice.lef $(HANDOFF_WORK)/mre_s
 	$(OPENROAD) flow/handoff/same_abstract.tcl > $(HANDOFF_WORK)/fault/abstract.log 2>&1; \
 	status=$$?; tail -2 $(HANDOFF_WORK)/fault/abstract.log; \
 	test $$status -ne 0 && grep -q 'pins differ' $(HANDOFF_WORK)/fault/abstract.log && echo "moved pin: the comparison fails, as it must"
+
+# The timing models of each level and corner against the final netlist: every data port's worst setup and
+# hold slack under the functional hand-off constraints. The model may read a slack at most 2 ps above the
+# netlist's; a lower one is on the safe side, and the report gives the lowest. Clock pins are not compared, since their slack in the netlist is that
+# of the worst path inside; nor are the engine's reset pins, whose constraint is a maximum delay from the pin
+# without clock latency, which the model's check arcs to the clock don't carry (doc/integration.rst).
+HANDOFF_MODEL_OPTIMISM_PS ?= 2.0
+HANDOFF_MODEL_CHECK = $(HANDOFF_WORK)/model_check
+mre_slice_MODEL_EXCLUDED = clk
+mre_slice_MODEL_REASON = the clock pin
+mre_top_MODEL_EXCLUDED = clk reg_clk rst_n reg_rst_n
+mre_top_MODEL_REASON = clock pins, and reset pins timed by a maximum delay from the pin
+
+.PHONY: check-handoff-model check-handoff-model-fault
+.SECONDARY: $(foreach level,mre_slice mre_top,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_MODEL_CHECK)/$(level)/$(corner)/netlist.tsv $(HANDOFF_MODEL_CHECK)/$(level)/$(corner)/wrapper.v))
+
+# $(call model_check,design,corner,model Liberty,folder,macros)
+model_check = STAGE=model DESIGN=$(1) \
+	LIBERTY="$(call handoff_liberty,$(call process,$(2))) $(foreach macro,$(5),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(3)" \
+	WRAPPER=$(HANDOFF_MODEL_CHECK)/$(1)/$(2)/wrapper.v SDC=$($(1)_OUT)/$(1)_func_$(2).sdc \
+	REFERENCE=$(HANDOFF_MODEL_CHECK)/$(1)/$(2)/netlist.tsv OPTIMISM_PS=$(HANDOFF_MODEL_OPTIMISM_PS) \
+	EXCLUDED="$($(1)_MODEL_EXCLUDED)" \
+	EXCLUDED_REASON="$($(1)_MODEL_REASON)" OUT=$(4)/model.txt \
+	$(TIMER) flow/handoff/model_check.tcl > $(4)/model.log 2>&1; status=$$?; \
+	tail -3 $(4)/model.txt 2>/dev/null || tail -5 $(4)/model.log
+
+# $(call model_check_level,design,macros,hardened block inside)
+define model_check_level
+$(HANDOFF_MODEL_CHECK)/$(1)/%/netlist.tsv $(HANDOFF_MODEL_CHECK)/$(1)/%/wrapper.v &: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef \
+		$$($(1)_OUT)/$(1)_func_%.sdc $(if $(3),$(HANDOFF)/$(3)/$(3)_%.lib) $(HANDOFF_WORK)/liberty/stamp flow/handoff/model_check.tcl
+	mkdir -p $$(@D) && STAGE=netlist DESIGN=$(1) \
+	LIBERTY="$$(call handoff_liberty,$$(call process,$$*)) $(foreach macro,$(2),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+		$(if $(3),$(HANDOFF)/$(3)/$(3)_$$*.lib)" \
+	NETLIST=$$< SPEF=$$($(1)_OUT)/$(1)_$$*.spef SDC=$$($(1)_OUT)/$(1)_func_$$*.sdc \
+	WRAPPER=$$(@D)/wrapper.v OUT=$$(@D)/netlist.tsv \
+	$$(TIMER) flow/handoff/model_check.tcl > $$(@D)/netlist.log 2>&1 || (tail -5 $$(@D)/netlist.log; false)
+
+check-handoff-model-$(1)-%: $(HANDOFF_MODEL_CHECK)/$(1)/%/netlist.tsv $$($(1)_OUT)/$(1)_%.lib
+	$$(call model_check,$(1),$$*,$$($(1)_OUT)/$(1)_$$*.lib,$(HANDOFF_MODEL_CHECK)/$(1)/$$*,$(2)); \
+	test $$$$status -eq 0 && echo "$(1) $$*: the timing model matches the netlist at every port"
+
+check-handoff-model: $(foreach corner,$(HANDOFF_CORNERS),check-handoff-model-$(1)-$(corner))
+endef
+
+$(eval $(call model_check_level,mre_slice,$(SLICE_MACROS),))
+$(eval $(call model_check_level,mre_top,$(TOP_MACROS),mre_slice))
+
+# the check fails on the engine's slow model with every setup table 20 ps smaller
+check-handoff-model-fault: $(HANDOFF_MODEL_CHECK)/mre_top/slow/netlist.tsv $(mre_top_OUT)/mre_top_slow.lib
+	mkdir -p $(HANDOFF_MODEL_CHECK)/fault && python3 scripts/shift_setup.py --ps -20 $(mre_top_OUT)/mre_top_slow.lib \
+		> $(HANDOFF_MODEL_CHECK)/fault/mre_top_slow.lib
+	$(call model_check,mre_top,slow,$(HANDOFF_MODEL_CHECK)/fault/mre_top_slow.lib,$(HANDOFF_MODEL_CHECK)/fault,$(TOP_MACROS)); \
+	test $$status -ne 0 && grep -q MISMATCH $(HANDOFF_MODEL_CHECK)/fault/model.txt \
+		&& echo "setup 20 ps smaller: the model check fails, as it must"

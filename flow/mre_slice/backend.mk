@@ -22,9 +22,13 @@ $(SLICE)/cts/4_1_cts.odb: $(SLICE)/place/mre_slice.def $(SLICE_SDC) flow/mre_sli
 $(SLICE)/route/5_2_route.odb: $(SLICE)/cts/4_1_cts.odb flow/mre_slice/route.tcl
 	$(call layout_corners,mre_slice,route,$(SLICE)/route,slow fast)
 
-$(SLICE)/final/6_final.odb $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.v $(SLICE)/final/mre_slice.spef &: \
+$(SLICE)/final/6_final.odb $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.v &: \
 		$(SLICE)/route/5_2_route.odb flow/mre_slice/finish.tcl
 	$(call layout_corners,mre_slice,finish,$(SLICE)/final,slow fast)
+
+# final parasitics, for the views and flat timing
+$(SLICE)/final/mre_slice.spef: $(SLICE)/final/6_final.def flow/handoff/parasitics.tcl flow/handoff/load.tcl
+	$(call final_parasitics,$<,$@,$(SLICE_MACROS))
 
 $(SLICE)/final/mre_slice.gds: $(SLICE)/final/6_final.def
 	$(call merge_gds,mre_slice,$(abspath $<),$(abspath $@),$(SLICE_MACROS))

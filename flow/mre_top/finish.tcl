@@ -24,12 +24,13 @@ check_layout
 # antennas, which the kit's LEF gives no rules for
 check_antennas -report_file $out/antenna.rpt
 
-# final database, netlist and parasitics
+# final database and netlist; the router's own parasitics serve this stage's report only, and the final
+# parasitics are extracted from the DEF as sign-off extracts them (make's rule for mre_top.spef)
 save_stage 6_final
 write_verilog -remove_cells $physical_cells $out/mre_top.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/mre_top.spef
-read_spef $out/mre_top.spef
+write_spef $out/mre_top.router.spef
+read_spef $out/mre_top.router.spef
 report_stage 6_final
 report_clock_figures 6_final clk {slow fast}
 report_slice_clocks 6_final clk {slow fast}

@@ -60,9 +60,13 @@ $(TOP)/cts/4_1_cts.odb: $(TOP)/place/mre_top.def $(TOP_VIEW_FILES) $(TOP_SDC) fl
 $(TOP)/route/5_2_route.odb: $(TOP)/cts/4_1_cts.odb flow/mre_top/route.tcl
 	$(call layout_corners,mre_top,route,$(TOP)/route,slow fast)
 
-$(TOP)/final/6_final.odb $(TOP)/final/6_final.def $(TOP)/final/mre_top.v $(TOP)/final/mre_top.spef &: \
+$(TOP)/final/6_final.odb $(TOP)/final/6_final.def $(TOP)/final/mre_top.v &: \
 		$(TOP)/route/5_2_route.odb flow/mre_top/finish.tcl
 	$(call layout_corners,mre_top,finish,$(TOP)/final,slow fast)
+
+# final parasitics, for the timing models and flat timing
+$(TOP)/final/mre_top.spef: $(TOP)/final/6_final.def $(TOP_SLICE_VIEWS)/mre_slice.lef flow/handoff/parasitics.tcl flow/handoff/load.tcl
+	$(call final_parasitics,$<,$@,$(TOP_MACROS),$(TOP_SLICE_VIEWS)/mre_slice.lef)
 
 $(TOP)/final/mre_top.gds: $(TOP)/final/6_final.def $(TOP_SLICE_VIEWS)/mre_slice.lef $(SLICE)/final/mre_slice.gds
 	$(call merge_gds,mre_top,$(abspath $<),$(abspath $@),$(TOP_MACROS),$(abspath $(TOP_SLICE_VIEWS)/mre_slice.lef),$(abspath $(SLICE)/final/mre_slice.gds))
