@@ -7,21 +7,27 @@ contains its four slices, which stand on a link strip along its south edge.
 The chip places one engine for each group of 32 ports. This manual gives what
 the chip needs to place, route, power, clock, time and test it. Figures come
 from the final databases of the routed slice (run ``slice_route_07``) and
-engine (run ``top_route_06``) and from flat timing of both (run ``flat_04``),
+engine (run ``top_route_07``) and from flat timing of both (run ``flat_05``),
 unless another run is named with them. Functions of the ports are specified
 in *Bise-MRE interface*, and the design in *Bise-MRE specification*.
 
 ``make handoff`` writes every view into ``build/handoff/``, with a
 ``MANIFEST.txt`` that gives each file, the rule and script that wrote it and
-the commit. The slice's LEF and Liberty are the router's views of the routed
-slice, which the engine was laid out and signed off against, copied as they
-are. The LEF is first compared with the abstract of the slice's final DEF,
-pin by pin. The engine's Liberty is written by the router in the same way,
-from the final database and parasitics, one corner a session, and from the
-functional constraints without the input drivers, whose cell the model would
-otherwise count into every arc. ``make check-handoff`` times each hand-off SDC
-again on the final netlist with the sign-off run's parasitics and compares the
-worst slack and every endpoint with that run.
+the commit. The parasitics of each level are extracted from its final DEF as
+sign-off extracts them, and give the sign-off run's SPEF byte for byte. The
+slice's LEF and Liberty are the router's views of the routed slice, written
+from those parasitics, which the engine was laid out and signed off against,
+copied as they are. The LEF is first compared with the abstract of the
+slice's final DEF, pin by pin. The engine's Liberty is written by the router
+in the same way, from the final database and parasitics, one corner a
+session, and from the functional constraints without the input drivers,
+whose cell the model would otherwise count into every arc. ``make
+check-handoff`` times each hand-off SDC again on the final netlist with the
+sign-off run's parasitics and compares the worst slack and every endpoint
+with that run. ``make check-handoff-model`` times each level's Liberty model
+in a wrapper under its functional hand-off SDC and compares every data
+port's worst setup and hold slack with the final netlist's (see Timing
+models).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -241,10 +247,10 @@ These must be held at the supply.
    * - top, from the bumps
      - 2.4% (16.8 mV)
      - 2.02% (14.1 mV)
-     - sign-off of commit b3fcc07, layout of ``top_route_06``
+     - sign-off of commit 2d00a74, layout of ``top_route_07``
 
 Each figure is that of the worse rail, ``VSS``; on ``VDD`` the slice drops
-2.82 mV and the engine 12.8 mV (1.83%). The engine's worst ``VSS`` point lies
+2.82 mV and the engine 12.8 mV (1.82%). The engine's worst ``VSS`` point lies
 in ``u_slice3``, so the engine's figure already holds the slices' current.
 
 The sign-off takes each SRAM at the power of its Liberty view on the
@@ -252,7 +258,7 @@ sustained workload plus its specified power, 4 mW for a
 ``fakeregfile_128x64`` and 6 mW for the ``fakeram_256x128``. In the slice's
 sign-off each replay buffer draws 10.2 mW in this way (6.2 mW from the view),
 and the slice 86.5 mW in all on that workload at the typical corner; the
-engine with its four slices draws 400.4 mW. The figures are estimates, since neither source is a power model made for these
+engine with its four slices draws 400.3 mW. The figures are estimates, since neither source is a power model made for these
 memories.
 
 Clocks
@@ -282,7 +288,7 @@ states the mean arrival of each clock at its corner in its first lines, as
 measured in the hand-off constraints session on the final netlist and
 parasitics.
 
-.. list-table:: ``clk`` insertion delay from the pin (run ``top_route_06``, final database)
+.. list-table:: ``clk`` insertion delay from the pin (run ``top_route_07``, final database)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -290,32 +296,89 @@ parasitics.
      - slow
      - fast
    * - engine registers, mean
-     - 395.5 ps
-     - 241.3 ps
+     - 396.6 ps
+     - 241.8 ps
    * - engine registers, least and most
-     - 385.8 to 408.2 ps
-     - 232.9 to 249.0 ps
+     - 386.1 to 407.8 ps
+     - 234.3 to 248.6 ps
    * - skew of the port registers
-     - 12.2 ps
-     - 7.7 ps
+     - 10.7 ps
+     - 6.4 ps
    * - slices' ``clk`` pins, early arrival
-     - 183.6 to 195.7 ps
-     - 114.6 to 121.2 ps
+     - 181.5 to 194.1 ps
+     - 113.0 to 120.3 ps
 
 Each slice's ``clk`` pin may be fed through a buffer of its own beside the
 pin, chosen on the layout to split its port links' window between hold and
-setup. In run ``top_route_06`` ``u_slice0`` has none and ``u_slice1`` to
-``u_slice3`` have a ``BUFx6f_ASAP7_75t_SL`` each, so the clock reaches
-``u_slice0``'s pin about 10 ps sooner than the others' at the slow corner.
+setup. In run ``top_route_07`` ``u_slice2`` has a ``BUFx6f_ASAP7_75t_SL``
+and the others have none, so the clock reaches ``u_slice2``'s pin about 10
+ps later than the others' at the slow corner.
 
-Flat timing with extracted wires at the slow corner (run ``flat_04``) puts
-the largest insertion from ``clk`` to any register at 408.2 ps against the
-595 ps budget, 197.0 to 209.6 ps to the slices' pins against 245 ps, and at
-most 194.1 ps inside each slice against 350 ps. The typical corner and
+Flat timing with extracted wires at the slow corner (run ``flat_05``) puts
+the largest insertion from ``clk`` to any register at 418.8 ps against the
+595 ps budget, 206.1 to 218.8 ps to the slices' pins against 245 ps, and at
+most 194.2 ps inside each slice against 350 ps. The typical corner and
 ``reg_clk`` have no figure from the current databases. The engine assumes 30
 ps of setup and 10 ps of hold uncertainty on both clocks, and 5% early and
-late derates on cells and nets, which the chip must not take again for the
-engine's inside. The timing models carry the insertion in their arcs.
+late derates on cells and nets. The timing models carry the insertion in
+their arcs.
+
+Timing models
+=============
+
+The Liberty models of both levels hold the arcs of the final netlist with
+its parasitics at each corner, without derates: read them with the 5% early
+and late derates of the hand-off SDC on the model's cell, as its global
+``set_timing_derate`` lines do. ``make check-handoff-model`` does so, and
+times each model in a wrapper with the same ports. At every data port the
+model's worst setup and hold slack may not exceed the netlist's by more than
+2 ps; it may fall below it, which only costs margin. Run on the final
+databases of ``top_route_07``:
+
+.. list-table:: Model slack less netlist slack, least and most, over all data ports
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Level
+     - Corner
+     - setup
+     - hold
+   * - engine
+     - slow
+     - -1.45 to +0.11 ps
+     - -6.23 to +1.41 ps
+   * - engine
+     - fast
+     - -1.51 to +0.17 ps
+     - -2.74 to +1.60 ps
+   * - engine
+     - typical
+     - -1.30 to +0.14 ps
+     - -3.94 to +1.43 ps
+   * - slice
+     - slow
+     - -9.83 to +0.21 ps
+     - -15.40 to +0.28 ps
+   * - slice
+     - fast
+     - -3.92 to +0.44 ps
+     - -11.77 to +1.62 ps
+   * - slice
+     - typical
+     - -5.47 to +0.45 ps
+     - -14.69 to +0.54 ps
+
+The slice's model reads the hold of some ``ack_seq`` bits up to 15.4 ps
+short; the ports with the least hold slack agree within 0.6 ps. The clock
+pins are not compared, since the netlist gives them the slack of the worst
+path inside. Nor are the engine's ``rst_n`` and ``reg_rst_n``: the hand-off
+SDC bounds them by a maximum delay of half a period from the pin, without
+clock latency, and the model holds only a check arc to the clock there,
+which reads the slack of ``reg_rst_n`` about 80 ps and that of ``rst_n``
+about 380 ps higher than the netlist does (slow corner). The
+chip must time the path to these two pins against the maximum delay, from
+its own reset source to the engine's pin, and not rely on the model for
+them.
 
 Port budgets
 ============
@@ -364,12 +427,13 @@ one ``clk`` period and has no hold check. The resets are asynchronous at the
 pins and need no hold.
 
 The port links have the thinnest hold of the engine. Flat timing of the
-engine with its four slices met hold at FF by 7.7 ps and setup at SS by
-14.1 ps in func, and shift met both (run ``flat_04``). Both figures are on
-the retry read's path from the ``ack_`` pins to a replay buffer's address.
-The link buffers give every south link at least 11.4 ps of hold at the slice
-pin at FF, and the slice budget record has no pin beyond its budget
-(``runs/budget_record_04.txt``). The chip must keep the minimum delay of 0 at
+engine with its four slices met hold at FF by 5.3 ps and setup at SS by
+19.0 ps in func, and shift met both (run ``flat_05``). The hold figure is on
+the retry read's path from the ``ack_`` pins to a replay buffer's address,
+the setup figure on the path from the ``ack_`` pins to a port's head
+register. The link buffers give every south link at least 10.7 ps of hold at
+the slice pin at FF, and the slice budget record has no pin beyond its
+budget (``runs/budget_record_05.txt``). The chip must keep the minimum delay of 0 at
 every link pin, counted from the engine's mean arrival at the fast corner.
 
 Port links and retry
@@ -385,9 +449,9 @@ may take longer, with the same order of resent entries. A restart without
 earliest. The read address of a retry comes straight from the ``ack_seq``
 pins, so its path from the pins to the replay buffer is the tightest of the
 south inputs, and the chip must hold the 400 ps input budget on every
-``ack_`` pin. With that budget the ``ack_`` inputs of ``u_slice0`` reach the
-slice's pins 443.5 ps after its mean clock arrival (run ``flat_04``), 1.5 ps
-inside the slice's own budget of 445 ps.
+``ack_`` pin. With that budget the ``ack_seq`` inputs of ``u_slice3`` reach
+the slice's pins 442.5 ps after its mean clock arrival (run ``flat_05``), 2.5
+ps inside the slice's own budget of 445 ps.
 
 Frees and back-pressure
 =======================
@@ -459,7 +523,7 @@ Scan is full scan with 20 chains. Chains 0 to 15 run through the slices, four
 to a slice, and chains 16 to 19 through the top. The four asynchronous-reset
 flip-flops of the two reset synchronizers are on no chain. Lengths are those
 of the stitching at placement of the current layouts (runs
-``slice_route_07`` and ``top_route_06``). Their sums match the scan
+``slice_route_07`` and ``top_route_07``). Their sums match the scan
 flip-flops of the final netlists, 5,638 in the slice and 7,596 in the top.
 The scan shift simulation of the final netlists (``make scan-shift-top``)
 shifted every chain end to end and gives the polarity below. An inverting
@@ -507,8 +571,8 @@ chain delivers at ``scan_out`` the complement of the bit shifted in at
      - unused, bounded at 200 ps
      - 4.0 ns in and out, 0 hold
 
-In shift, flat timing found the engine's setup slack at 426.2 ps (SS) and its
-hold at 7.7 ps (FF) (run ``flat_04``).
+In shift, flat timing found the engine's setup slack at 430.8 ps (SS) and its
+hold at 5.3 ps (FF) (run ``flat_05``).
 
 Estimates
 =========

@@ -48,3 +48,7 @@ slice_signoff_03,2026-12-21,b3fcc07,mre_slice,signoff,0.034,0.000,0.014,0,0,4454
 top_signoff_04,2026-12-21,b3fcc07,mre_top,signoff,0.008,0.000,0.006,0,0,5398.0,15544,full sign-off with --record: SIGNOFF PASS with 29 passed; IR 1.83%/2.02%; goals 1.0 write a cycle and 6 cycles; mutants 27/30 and 17/20
 make_signoff_02,2026-12-22,d06fd4d,both,signoff,0.008,0.000,0.006,0,0,5398.0,15544,make signoff in a clean clone: both levels rebuilt to GDS; SIGNOFF PASS on both with the record matched (slice 28 and engine 30 checks); every own check and fault test passed; 68 min
 ci_d67bd2c,2026-12-22,d67bd2c,both,ci,,,,,,,,CI dry run on a clean clone: 10 passed and 0 failed; mutants slice 29/30 and 19/20 and engine 28/30 and 20/20 with the survivors' cases
+slice_release_01,2026-12-22,0e56f23,mre_slice,signoff,0.034,0.000,0.014,0,0,4395,23256,signoff run --release on the layout of slice_route_07: SIGNOFF PASS with 28 passed and the record matched; mutants 29/30 and 19/20; 16 min
+top_route_07,2026-12-22,2d00a74,mre_top,route,0.000,0.000,0.008,0,0,,33898,laid out again from the clock tree stage against slice views written from the sign-off extraction; offsets none/none/BUFx6f_SL/none
+flat_05,2026-12-22,2d00a74,both,flat,0.000,0.000,0.005,,,,,setup +19.0 ps and hold +5.3 ps flat in both modes with sign-off's parasitics in both levels; 0 pin checks over budget (runs/budget_record_05.txt)
+top_signoff_05,2026-12-22,2d00a74,mre_top,signoff,0.006,0.000,0.009,0,0,5218.7,15544,full sign-off with --record on top_route_07: SIGNOFF PASS with 29 passed; IR 1.82%/2.02%; 400.3 mW; goals met; mutants 28/30 and 20/20; 52 min

@@ -35,16 +35,16 @@ mre_top,bench_slice_decrements_per_cycle,1.73
 mre_top,bench_window_end_ns,50120.5
 mre_top,bench_window_start_ns,46568.5
 mre_top,bench_writes_per_cycle,1
-mre_top,cell_area_um2,5191.46
+mre_top,cell_area_um2,5218.66
 mre_top,core_area_um2,109810
 mre_top,die_area_um2,110649
 mre_top,excepted_endpoints,344
 mre_top,exceptions,18
-mre_top,hold_slack_ns,0.006084
+mre_top,hold_slack_ns,0.009103
 mre_top,max_delays_ns,5.7776
 mre_top,period_ns,0.8888
-mre_top,power_mw,400.36
-mre_top,setup_slack_ns,0.008493
+mre_top,power_mw,400.349
+mre_top,setup_slack_ns,0.006307
 mre_top,synth_cells,15544
 mre_top,timed_endpoints,37774
-mre_top,wire_length_um,235952
+mre_top,wire_length_um,234741
