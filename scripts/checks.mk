@@ -50,7 +50,9 @@ signoff-top: $(TOP)/final/6_final.def $(TOP)/final/mre_top.gds $(BUILD)/signoff/
 		$(foreach corner,slow typical fast,$(SLICE)/views/mre_slice_$(corner).lib)
 	signoff run signoff/mre_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mre_top-full
 
-own-checks: check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
+# the final parasitics first: flat timing reads them and does not build them
+own-checks: $(SLICE)/final/mre_slice.spef $(TOP)/final/mre_top.spef \
+		check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
 signoff: signoff-top
