@@ -52,3 +52,4 @@ slice_release_01,2026-12-22,0e56f23,mre_slice,signoff,0.034,0.000,0.014,0,0,4395
 top_route_07,2026-12-22,2d00a74,mre_top,route,0.000,0.000,0.008,0,0,,33898,laid out again from the clock tree stage against slice views written from the sign-off extraction; offsets none/none/BUFx6f_SL/none
 flat_05,2026-12-22,2d00a74,both,flat,0.000,0.000,0.005,,,,,setup +19.0 ps and hold +5.3 ps flat in both modes with sign-off's parasitics in both levels; 0 pin checks over budget (runs/budget_record_05.txt)
 top_signoff_05,2026-12-22,2d00a74,mre_top,signoff,0.006,0.000,0.009,0,0,5218.7,15544,full sign-off with --record on top_route_07: SIGNOFF PASS with 29 passed; IR 1.82%/2.02%; 400.3 mW; goals met; mutants 28/30 and 20/20; 52 min
+release_01,2026-12-22,8b866a6,both,signoff,0.006,0.000,0.009,0,0,,,make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS on mre_slice (28) and mre_top (30) with the record matched; every own check and fault test passed; make handoff and its checks passed; engine sign-off run twice (the first stopped by a full disk)
