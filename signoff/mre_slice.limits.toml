@@ -25,3 +25,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.8888
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze, 130.440 x 95.310 um at 53% placed
+[[goal]]
+figure = "die_area_um2"
+max = 12433

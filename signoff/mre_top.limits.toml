@@ -75,3 +75,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# outline at RTL freeze, 553.80 x 199.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 110650
