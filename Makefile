@@ -81,3 +81,4 @@ include scripts/netlist_sims.mk
 include tools/flat_timing.mk
 include scripts/flat.mk
 include handoff.mk
+include eco/eco.mk

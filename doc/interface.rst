@@ -308,10 +308,11 @@ The ``in_``, ``fr_``, ``eg_`` and ``ack_`` links use valid and ready. A word
 is transferred at a rising edge of ``clk`` at which both are high. Once
 valid is high, it stays high and the word stays unchanged until the
 transfer, so no word is retracted. The engine keeps this rule on its
-outputs, across a retry too, and expects it on its inputs. ``in_ready`` is
+outputs, across a retry too, and expects it on its inputs. The one
+exception is a port taken out of service (see Ports out of service). ``in_ready`` is
 driven from a register and does not depend on ``in_valid``. ``ack_ready`` is
 high from the end of the reset (see Resets) until the next reset, so an
-acknowledgement is always taken.
+acknowledgement is always taken, except while the port is out of service.
 
 Latency and throughput
 ----------------------
@@ -348,7 +349,9 @@ follows.
   retry request stops the link for good.
 * The wires between port and partner never lose, duplicate or reorder a
   word in either direction.
-* It is reset with ``rst_n`` (see Resets).
+* It is reset with ``rst_n`` (see Resets), and expects sequence number 0
+  again whenever its port is brought back into service (see Ports out of
+  service).
 
 The port keeps ``ack_ptr`` (oldest unacknowledged) and ``high_ptr`` (one past
 the highest sequence number sent since reset). An acknowledgement is in the
@@ -458,6 +461,60 @@ retirements behind it until the top order FIFO fills.
 
 No word is lost in either case. Once the stalled link moves again, every
 link resumes and the handles held back are returned.
+
+Ports out of service
+--------------------
+
+A port whose link is down (the partner is reset, a cable is pulled, the
+link retrains) would hold every write that it is a member of, and in-order
+retirement would then stop the engine. Software takes such a port out of
+service by setting its bit in the slice's ``PORT_DOWN`` register, and the
+other ports go on at one write a cycle.
+
+Let edge ``W`` be the edge at which the bit becomes 1, the edge that ends
+the ``rg_done`` cycle of the write. In cycle ``W`` the port still works as
+usual, so a descriptor and an acknowledgement can still be transferred at
+edge ``W + 1``. At edge ``W + 1`` the port drops its link state to the
+values it has after a reset and holds it there while the bit is 1.
+
+* ``eg_valid`` and ``ack_ready`` are low from cycle ``W + 1`` on. A
+  descriptor on the ``eg_`` pins that is not transferred at edge ``W + 1``
+  is withdrawn, which is the one case in which a word is retracted.
+  ``eg_desc``, ``eg_seq`` and ``eg_poison`` keep their last values.
+* ``wr_ptr``, ``ack_ptr``, ``send_ptr`` and ``high_ptr`` read 0 in
+  ``PORT_STATUS``, and the prefetch buffer, a restart in progress and the
+  acknowledgement register are emptied.
+* Every entry that the port holds at edge ``W + 1``, and every descriptor
+  whose replay write falls at edge ``W + 1`` or later while the bit is 1,
+  counts as acknowledged. The entries held are those written up to edge
+  ``W`` and not freed by an acknowledgement transferred before edge ``W``.
+  The slice's retirement receives them all in cycle ``W + 1``, and each
+  later descriptor in the cycle after its write, so the writes that the port
+  is a member of retire in order and every handle is freed exactly once.
+  ``DISCARD`` counts them.
+* Acknowledgements transferred at edge ``W`` or ``W + 1`` change nothing,
+  because their entries are counted as discarded. An acknowledgement in the
+  port's acknowledgement register in cycle ``W`` is still counted in
+  ``RETRY`` or ``ACK_DROP``, and a poisoned descriptor transferred at edge
+  ``W + 1`` is logged as usual.
+* The port's room is high again from edge ``W + 2``, so ``ds_ready`` and
+  ``in_ready`` no longer wait on it.
+* An error injection armed for the port is spent on the next descriptor
+  that reaches it, which is discarded.
+
+Let edge ``U`` be the edge at which the bit becomes 0. The port leaves its
+reset values at edge ``U + 1``, empty: ``ack_ready`` rises at edge ``U + 1``,
+and the descriptor whose replay write falls at edge ``U + 1`` is the first
+one kept. It is sent with ``eg_seq`` 0 and the later ones follow from 1, as
+after a core reset, so the partner must expect 0 when the port comes up.
+Descriptors written before edge ``U + 1`` are discarded. Entries discarded
+before the port came up have already been counted as acknowledged, so the
+older writes retire without them and the new entries need the partner's
+acknowledgements.
+
+Each port of a slice has its own bit, and any number of ports can be out of
+service at once. A core reset clears ``PORT_DOWN``, and a register-port
+reset alone leaves it and ``DISCARD`` unchanged.
 
 Advance notice between top and slice
 ------------------------------------
@@ -602,6 +659,17 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
      - RO, write clears
      - bit 31 valid, [18:16] port, [7:0] ``eg_seq`` of the most recent
        descriptor transferred with ``eg_poison`` high. Other bits read 0.
+   * - 0x22
+     - ``PORT_DOWN``
+     - RW
+     - bit ``i``: port ``i`` of the slice is out of service (see Ports out
+       of service). Other bits read 0.
+   * - 0x28 + i
+     - ``DISCARD``
+     - RO, write clears
+     - entries discarded by port ``i`` while out of service, 16 bits. The
+       count can rise by up to 129 in one cycle, and after a clear that
+       meets discards it reads the number discarded in that cycle.
 
 A poisoned descriptor transferred at the edge at which ``rg_done`` rises for
 a write to ``POISON_LOG`` is logged, and the clear is lost. When ports of one
@@ -787,6 +855,41 @@ Requests that meet
    * - a register access while ``rst_n`` is asserted
      - waits. ``reg_ack`` rises once the core is out of reset and has
        performed it.
+   * - a port taken out of service in the cycle in which a descriptor
+       reaches it
+     - The descriptor is discarded and counted in ``DISCARD``. Its write
+       retires without it.
+   * - a port taken out of service in the cycle in which an
+       acknowledgement or a retry is transferred, or while one is in its
+       acknowledgement register
+     - The acknowledgement moves nothing and its entries are counted as
+       discarded. One in the acknowledgement register in cycle ``W`` still
+       counts in ``RETRY`` or ``ACK_DROP``.
+   * - a port taken out of service during a restart
+     - The restart is abandoned and every entry held is discarded.
+   * - a port taken out of service with a poisoned entry held
+     - The entry is discarded like any other, and logged in ``POISON_LOG``
+       only if it is transferred at edge ``W + 1``.
+   * - a port taken out of service at its room limit, with ``ds_ready`` low
+     - Its room returns from edge ``W + 2``, and ``ds_ready`` and
+       ``in_ready`` rise unless another cause holds them low.
+   * - a port taken out of service with a descriptor on its ``eg_`` pins
+     - The descriptor is transferred at edge ``W + 1`` if ``eg_ready`` is
+       high, and is otherwise withdrawn. Either way it is discarded.
+   * - several ports taken out of service by one write, or at different
+       edges
+     - Each port behaves as if it were alone.
+   * - a port brought back into service before the entries it discarded
+       have retired
+     - The discarded entries stay counted as acknowledged. The port's new
+       entries, from ``eg_seq`` 0, need the partner's acknowledgements.
+   * - a core reset while a port is out of service
+     - ``PORT_DOWN`` reads 0 after the reset and every port is in service.
+   * - a register-port reset while a port is out of service
+     - ``PORT_DOWN`` and ``DISCARD`` keep their values and traffic goes on.
+   * - an error injection armed for a port that is out of service
+     - It is spent on the next descriptor that reaches the port, which is
+       discarded.
 
 Resets
 ======
@@ -823,7 +926,8 @@ Core reset alone
 ----------------
 
 ``rst_n`` resets the whole ``clk`` domain: pointers, queues, counters, slice
-registers, error injection and the poison log. The slice and top order FIFOs
+registers, ``PORT_DOWN`` (every port is in service after it), error
+injection and the poison log. The slice and top order FIFOs
 are emptied, the ports' acknowledged counts and the slices' retired counts
 return to zero, the bank queues and free queues are emptied, and the count
 banks are cleared after the release. The group table keeps its contents.
@@ -850,7 +954,7 @@ Register-port reset alone
 ``reg_rst_n`` resets the request state and ``reg_ack`` of the ``reg_clk``
 side. The staged ``reg_write``, ``reg_addr`` and ``reg_wdata`` have no reset
 and keep their values. Traffic continues, and the group table, counters and
-slice registers are unchanged. An access in progress is either performed
+slice registers are unchanged, ``PORT_DOWN`` included. An access in progress is either performed
 entirely or not at all, so a group write leaves the old or the new bitmap.
 
 First cycles after a reset

@@ -533,6 +533,51 @@ margin of the sustained run is thin, and the figures rest on five seeds
 of 100,000 cycles. The ``backpressure`` testbench run stalls a port and the
 free links and checks that no word is lost.
 
+Ports out of service
+====================
+
+In-order retirement holds every write behind the oldest one that a port
+has not acknowledged, so a port whose link is down would stop the engine
+within about 250 writes. Release 1.1 adds a way to take a port out of
+service. The function is visible at the pins and registers as given in
+*Bise-MRE interface, Ports out of service*, and is built as follows.
+
+The slice register ``PORT_DOWN`` (slice address 0x22) holds one bit for
+each of the slice's ports, reset by the core reset. Its bit drives the
+port's ``down`` input from a register, so the port acts on it one edge
+after the write takes effect.
+
+While ``down`` is high, the port's pointers and its control state (issue
+register valid bit, acknowledgement register, ``eg_valid``, ``ack_ready``,
+the read in flight, the restart and its first-entry flags and the prefetch
+count) take their reset values, as if ``rst_n`` were low. The replay
+buffer, the prefetch entries and the egress data registers are left as
+they are. Nothing can then be sent or acknowledged, and the port leaves
+this state empty when ``down`` falls, with every pointer at 0.
+
+The port's room flag, its ``ack_advance`` and its event flags keep the
+slice reset alone. While ``down`` is high, ``ack_advance`` carries
+``(wr_ptr - ack_ptr) + issue`` in place of an acknowledgement, where
+``issue`` is the replay write of the same cycle. In the first cycle that
+is every entry held plus the descriptor that arrives, at most 129, and in
+each later cycle only the descriptor that arrives, because the pointers
+are then 0. The slice's retirement adds it to the port's count of
+acknowledged entries as usual, so it needs no change. Each entry of the
+port is counted exactly once, either by an acknowledgement or as
+discarded, and the count remains correct when the port is brought back
+before the writes that it discarded have retired. A registered copy of
+``down`` marks these advances, and the slice registers add them to the
+port's 16-bit saturating ``DISCARD`` counter (slice addresses 0x28 to
+0x2F).
+
+The room flag is computed from the pointers, so it is high again two
+edges after the port goes down, and ``ds_ready`` one edge later. The top
+is unchanged: it passes every slice address to the slice and takes its
+read data as before.
+
+In release 1.1 this logic was added to the routed release 1.0 slice as an
+ECO, which is described in the README and the run records.
+
 Register port
 =============
 

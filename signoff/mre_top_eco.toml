@@ -1,0 +1,91 @@
+include = "signoff/mre_top.limits.toml"
+design = "designs/mre_top_eco.json"
+patience = 3
+
+# release 1.1: the released engine against the views of the ECO slice
+[vars]
+slice_lef = "build/eco/mre_slice/views/mre_slice.lef"
+slice_lib = "build/eco/mre_slice/views/mre_slice"
+
+[files]
+synth = "build/mre_top/synth/mre_top.v"
+def = "build/eco/mre_top/final/6_final.def"
+gds = "build/eco/mre_top/final/mre_top.gds"
+
+[frozen]
+start = "build/mre_top/final/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+# scan data, which carries nothing in functional operation; the bound leaves the wire to each slice its time
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "mre_slice"
+lef = "$slice_lef"
+gds = "build/eco/mre_slice/final/mre_slice.gds"
+lib = { slow = "${slice_lib}_slow.lib", typical = "${slice_lib}_typical.lib", fast = "${slice_lib}_fast.lib" }
+report = "build/signoff/mre_slice_eco-full/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["fr_handle[0]", "fr_handle[1]", "fr_handle[12]", "fr_handle[13]", "fr_handle[24]", "fr_handle[25]", "fr_handle[36]", "fr_handle[37]"]
+reason = "free link b returns only handles of count bank b, so bits 1 and 0 of each link's handle are the constant b"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_reg_port.busy_level"]
+reason = "four-phase request, acknowledge and busy levels, each through a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.staged_write", "u_reg_port.staged_addr", "u_reg_port.staged_data"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data"]
+reason = "staged on reg_clk with the request and held until the acknowledge; the core's clock gate opens for them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held by the core until the request falls; reg_clk's clock gate opens for it only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.release_stage"]
+modes = ["func"]
+reason = "rst_n clears the core reset synchronizer at once and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.release_stage"]
+modes = ["func"]
+reason = "reg_rst_n clears the register-port reset synchronizer at once and is released through its two stages"
