@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-The release's design, flow and checks are those of commit 8b866a6; the commit tagged ``v1.0`` adds
-only this record and the README's release section.
+Release 1.0 is commit cec4e9b. Its design, flow and checks are those of commit 8b866a6; cec4e9b adds
+only this record and the README's release section. The repository carries no tag for it.
 
 The runs
 --------
