@@ -80,5 +80,5 @@ include scripts/checks.mk
 include scripts/netlist_sims.mk
 include tools/flat_timing.mk
 include scripts/flat.mk
-include handoff.mk
 include eco/eco.mk
+include handoff.mk

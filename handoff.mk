@@ -92,20 +92,25 @@ check-handoff: check-handoff-$(1)
 handoff-$(1): $$($(1)_VIEWS)
 endef
 
-# sign-off runs that the checks compare with
-HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mre_slice-full
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top-full
+# release 1.1: the ECO slice, and the engine as released with the ECO slice inside; the sign-off runs that
+# the checks compare with are those of the ECO configurations
+HANDOFF_SLICE_FINAL ?= $(ECO_SLICE)/final
+HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE)/views
+HANDOFF_TOP_FINAL ?= $(ECO_TOP)/final
+HANDOFF_TOP_DB ?= $(TOP)/final/6_final.odb
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mre_slice_eco-full
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top_eco-full
 
-$(eval $(call handoff_level,mre_slice,$(SLICE)/final,$(SLICE_MACROS),$(HANDOFF_SLICE_SIGNOFF),check,))
-$(eval $(call handoff_level,mre_top,$(TOP)/final,$(TOP_MACROS),$(HANDOFF_TOP_SIGNOFF),open,mre_slice))
+$(eval $(call handoff_level,mre_slice,$(HANDOFF_SLICE_FINAL),$(SLICE_MACROS),$(HANDOFF_SLICE_SIGNOFF),check,))
+$(eval $(call handoff_level,mre_top,$(HANDOFF_TOP_FINAL),$(TOP_MACROS),$(HANDOFF_TOP_SIGNOFF),open,mre_slice))
 
 # The slice's LEF and Liberty are the router's views, which the engine was laid out and signed off against,
 # copied as they are. The LEF must equal the abstract of the final DEF, pins and obstructions alike.
-$(mre_slice_OUT)/mre_slice.lef: $(SLICE)/views/mre_slice.lef $(HANDOFF_WORK)/mre_slice_abstract.lef flow/handoff/same_abstract.tcl
+$(mre_slice_OUT)/mre_slice.lef: $(HANDOFF_SLICE_VIEWS)/mre_slice.lef $(HANDOFF_WORK)/mre_slice_abstract.lef flow/handoff/same_abstract.tcl
 	VIEW=$< ABSTRACT=$(HANDOFF_WORK)/mre_slice_abstract.lef $(OPENROAD) flow/handoff/same_abstract.tcl
 	mkdir -p $(@D) && cp $< $@
 
-$(mre_slice_OUT)/mre_slice_%.lib: $(SLICE)/views/mre_slice_%.lib
+$(mre_slice_OUT)/mre_slice_%.lib: $(HANDOFF_SLICE_VIEWS)/mre_slice_%.lib
 	mkdir -p $(@D) && cp $< $@
 
 # the engine's abstract, with M6 open in the bands
@@ -151,7 +156,7 @@ check-handoff-fault: $(mre_slice_OUT)/mre_slice_func_slow.sdc $(mre_slice_OUT)/m
 	test $$status -ne 0 && grep -q MISMATCH $(HANDOFF_WORK)/fault/check.txt && echo "changed period: the check fails, as it must"
 
 # the comparison of the slice's LEF fails with one pin moved
-check-handoff-abstract-fault: $(SLICE)/views/mre_slice.lef $(HANDOFF_WORK)/mre_slice_abstract.lef flow/handoff/same_abstract.tcl
+check-handoff-abstract-fault: $(HANDOFF_SLICE_VIEWS)/mre_slice.lef $(HANDOFF_WORK)/mre_slice_abstract.lef flow/handoff/same_abstract.tcl
 	mkdir -p $(HANDOFF_WORK)/fault && sed '0,/^        RECT  /s/^        RECT  /        RECT  1/' $< > $(HANDOFF_WORK)/fault/mre_slice.lef
 	! cmp -s $< $(HANDOFF_WORK)/fault/mre_slice.lef
 	VIEW=$(HANDOFF_WORK)/fault/mre_slice.lef ABSTRACT=$(HANDOFF_WORK)/mre_slice_abstract.lef \

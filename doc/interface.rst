@@ -165,7 +165,7 @@ with ``handle[1:0] = b``.
      - out
      - 32
      - ``clk``
-     - high whenever the port is out of reset
+     - high whenever the port is out of reset and in service
    * - ``ack_seq``
      - in
      - 256
@@ -329,7 +329,7 @@ Egress and acknowledgement
 --------------------------
 
 Each port numbers its descriptors with 8-bit sequence numbers, from 0 after
-each core reset and modulo 256. A port holds at most 128 descriptors that are
+each core reset and after each return to service, and modulo 256. A port holds at most 128 descriptors that are
 sent or waiting and not yet acknowledged. An entry is freed when it is
 acknowledged, and the replay buffer is read only to send.
 
@@ -354,7 +354,8 @@ follows.
   service).
 
 The port keeps ``ack_ptr`` (oldest unacknowledged) and ``high_ptr`` (one past
-the highest sequence number sent since reset). An acknowledgement is in the
+the highest sequence number sent since the reset or the return to service). An
+acknowledgement is in the
 window when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
 In the window, it acknowledges and frees all entries before ``ack_seq``. An
 acknowledgement outside the window is dropped, changes nothing, and counts in
@@ -415,7 +416,7 @@ Retirement and frees
 --------------------
 
 A write with members retires once every member port has acknowledged its
-descriptor and every older write with members has retired, so writes retire
+descriptor, or discarded it while out of service, and every older write with members has retired, so writes retire
 in the order in which the engine took them. Each retirement is one decrement
 of the handle's count by the full member count, which brings it to zero and
 frees the handle. A descriptor sent with ``eg_poison`` retires like any
@@ -472,21 +473,25 @@ service by setting its bit in the slice's ``PORT_DOWN`` register, and the
 other ports go on at one write a cycle.
 
 Let edge ``W`` be the edge at which the bit becomes 1, the edge that ends
-the ``rg_done`` cycle of the write. In cycle ``W`` the port still works as
-usual, so a descriptor and an acknowledgement can still be transferred at
-edge ``W + 1``. At edge ``W + 1`` the port drops its link state to the
+the ``rg_done`` cycle of the write. It falls after ``reg_req`` rises and
+before ``reg_ack`` rises. In cycle ``W`` the port still works as usual, so a
+descriptor and an acknowledgement can still be transferred at edge
+``W + 1``. At edge ``W + 1`` the port drops its link state to the
 values it has after a reset and holds it there while the bit is 1.
 
 * ``eg_valid`` and ``ack_ready`` are low from cycle ``W + 1`` on. A
   descriptor on the ``eg_`` pins that is not transferred at edge ``W + 1``
   is withdrawn, which is the one case in which a word is retracted.
-  ``eg_desc``, ``eg_seq`` and ``eg_poison`` keep their last values.
+  ``eg_desc``, ``eg_seq`` and ``eg_poison`` are not specified until the
+  first descriptor after the port is back in service.
 * ``wr_ptr``, ``ack_ptr``, ``send_ptr`` and ``high_ptr`` read 0 in
   ``PORT_STATUS``, and the prefetch buffer, a restart in progress and the
   acknowledgement register are emptied.
 * Every entry that the port holds at edge ``W + 1``, and every descriptor
   whose replay write falls at edge ``W + 1`` or later while the bit is 1,
-  counts as acknowledged. The entries held are those written up to edge
+  counts as acknowledged. A word on the slice's ``ds_`` link in cycle ``t``
+  is written to the replay buffers at edge ``t + 2``, and a write captured by
+  the engine's ingress register at edge ``e`` at edge ``e + 5``. The entries held are those written up to edge
   ``W`` and not freed by an acknowledgement transferred before edge ``W``.
   The slice's retirement receives them all in cycle ``W + 1``, and each
   later descriptor in the cycle after its write, so the writes that the port
@@ -500,7 +505,9 @@ values it has after a reset and holds it there while the bit is 1.
 * The port's room is high again from edge ``W + 2``, so ``ds_ready`` and
   ``in_ready`` no longer wait on it.
 * An error injection armed for the port is spent on the next descriptor
-  that reaches it, which is discarded.
+  that reaches it. That descriptor is discarded if the port is still out
+  of service, and otherwise it is the first one kept and carries the
+  error.
 
 Let edge ``U`` be the edge at which the bit becomes 0. The port leaves its
 reset values at edge ``U + 1``, empty: ``ack_ready`` rises at edge ``U + 1``,
@@ -513,8 +520,22 @@ older writes retire without them and the new entries need the partner's
 acknowledgements.
 
 Each port of a slice has its own bit, and any number of ports can be out of
-service at once. A core reset clears ``PORT_DOWN``, and a register-port
-reset alone leaves it and ``DISCARD`` unchanged.
+service at once. A write to ``PORT_DOWN`` that leaves a port's bit as it was
+has no effect on that port. A core reset clears ``PORT_DOWN``, and a
+register-port reset alone leaves it and ``DISCARD`` unchanged.
+
+The engine cannot tell a stale acknowledgement from a new one, so the
+partner's duties are part of the function.
+
+* From edge ``W + 1`` every descriptor that the partner has received and
+  not acknowledged is void, since its write may retire and its handle may
+  be returned to the buffer manager from edge ``W + 3`` on. The partner must
+  not act on it.
+* Before the bit is cleared, the partner must be reset, so that it expects
+  sequence number 0 and holds no acknowledgement of the old stream. An
+  acknowledgement that it raised while ``ack_ready`` was low and still
+  holds at edge ``U + 1`` would be taken as one of the new stream, and
+  could free a new entry before it is sent.
 
 Advance notice between top and slice
 ------------------------------------
@@ -575,7 +596,7 @@ Counters of 16 bits saturate at 0xFFFF, and events that fall in one cycle
 are all counted. Events that fall in the cycle in which a clear takes effect
 are counted after the clear. An engine counter then reads the number of
 those events, up to four for ``SET_NONZERO`` and ``UNDERFLOW``, and a slice
-counter reads 1.
+counter reads 1, except ``DISCARD`` (see its row).
 
 .. list-table:: Engine registers
    :header-rows: 1
@@ -668,7 +689,7 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
      - ``DISCARD``
      - RO, write clears
      - entries discarded by port ``i`` while out of service, 16 bits. The
-       count can rise by up to 129 in one cycle, and after a clear that
+       count can rise by up to 128 in one cycle, and after a clear that
        meets discards it reads the number discarded in that cycle.
 
 A poisoned descriptor transferred at the edge at which ``rg_done`` rises for
@@ -856,7 +877,8 @@ Requests that meet
      - waits. ``reg_ack`` rises once the core is out of reset and has
        performed it.
    * - a port taken out of service in the cycle in which a descriptor
-       reaches it
+       reaches it, that is, with its replay write at edge ``W`` or ``W + 1``
+       (its ``ds_`` word in cycle ``W - 2`` or ``W - 1``)
      - The descriptor is discarded and counted in ``DISCARD``. Its write
        retires without it.
    * - a port taken out of service in the cycle in which an
@@ -884,12 +906,16 @@ Requests that meet
      - The discarded entries stay counted as acknowledged. The port's new
        entries, from ``eg_seq`` 0, need the partner's acknowledgements.
    * - a core reset while a port is out of service
-     - ``PORT_DOWN`` reads 0 after the reset and every port is in service.
+     - ``PORT_DOWN`` reads 0 after the reset and every port is in service,
+       unless a write to ``PORT_DOWN`` was in progress. That write is
+       performed again after the reset (see Core reset alone), and its
+       ports go out of service again.
    * - a register-port reset while a port is out of service
      - ``PORT_DOWN`` and ``DISCARD`` keep their values and traffic goes on.
    * - an error injection armed for a port that is out of service
      - It is spent on the next descriptor that reaches the port, which is
-       discarded.
+       discarded while the port is out of service and kept with the error
+       once it is back.
 
 Resets
 ======

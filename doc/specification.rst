@@ -250,7 +250,8 @@ and egress). The 8-bit space is twice the
    * - ``send_ptr``
      - next sequence number to send
    * - ``high_ptr``
-     - one past the highest sequence number sent since reset
+     - one past the highest sequence number sent since the reset or the
+       return to service
    * - ``ack_ptr``
      - oldest unacknowledged entry
 
@@ -553,13 +554,18 @@ the read in flight, the restart and its first-entry flags and the prefetch
 count) take their reset values, as if ``rst_n`` were low. The replay
 buffer, the prefetch entries and the egress data registers are left as
 they are. Nothing can then be sent or acknowledged, and the port leaves
-this state empty when ``down`` falls, with every pointer at 0.
+this state empty when ``down`` falls, with every pointer at 0. The flag
+that marks a retry read started from the ``ack_`` pins keeps the slice
+reset alone. It follows the pins every cycle and is used only together
+with the acknowledgement register, which is held empty, and this keeps
+the late ``ack_seq`` inputs free of one more gate on their way to it.
 
 The port's room flag, its ``ack_advance`` and its event flags keep the
 slice reset alone. While ``down`` is high, ``ack_advance`` carries
 ``(wr_ptr - ack_ptr) + issue`` in place of an acknowledgement, where
 ``issue`` is the replay write of the same cycle. In the first cycle that
-is every entry held plus the descriptor that arrives, at most 129, and in
+is every entry held plus the descriptor that arrives, at most 128 because
+of the ten-entry reserve, and in
 each later cycle only the descriptor that arrives, because the pointers
 are then 0. The slice's retirement adds it to the port's count of
 acknowledged entries as usual, so it needs no change. Each entry of the
@@ -570,8 +576,8 @@ before the writes that it discarded have retired. A registered copy of
 port's 16-bit saturating ``DISCARD`` counter (slice addresses 0x28 to
 0x2F).
 
-The room flag is computed from the pointers, so it is high again two
-edges after the port goes down, and ``ds_ready`` one edge later. The top
+The room flag is computed from the pointers, so it is high again from
+edge ``W + 2``, and ``ds_ready`` from edge ``W + 3``. The top
 is unchanged: it passes every slice address to the slice and takes its
 read data as before.
 

@@ -65,9 +65,9 @@ set link_state {}
 foreach name {wr_ptr send_ptr fetch_ptr high_ptr ack_ptr ack_next ack_after} {
     for {set bit 0} {$bit < 8} {incr bit} { lappend link_state "$name\[$bit\]" }
 }
-lappend link_state issue_held ack_ready ack_held eg_valid fetch_pending retry_pending head_made head_sent \
-    head_parked rewind {prefetch_count[0]} {prefetch_count[1]}
-if {[llength $link_state] != 68} { error "link state has [llength $link_state] bits" }
+lappend link_state issue_held ack_ready ack_held eg_valid fetch_pending retry_pending head_sent head_parked \
+    rewind {prefetch_count[0]} {prefetch_count[1]}
+if {[llength $link_state] != 67} { error "link state has [llength $link_state] bits" }
 
 # each port bit of the patch is a net of the database, or the next state of a register that the patch
 # takes over
@@ -94,8 +94,8 @@ proc port_binding {port index} {
         advance_next { return [list net [[next_state "$prefix.ack_advance\[$bit\]"] getNet]] }
         advance_next_eco { return [list next [next_state "$prefix.ack_advance\[$bit\]"]] }
         link_next - link_next_eco {
-            set port_of [expr {$index / 68}]
-            set name "gen_port\[$port_of\].u_port.[lindex $::link_state [expr {$index % 68}]]"
+            set port_of [expr {$index / 67}]
+            set name "gen_port\[$port_of\].u_port.[lindex $::link_state [expr {$index % 67}]]"
             if {$port eq "link_next"} { return [list net [[next_state $name] getNet]] }
             return [list next [next_state $name]]
         }

@@ -44,7 +44,7 @@
        wr_ptr <= '0;
        send_ptr <= '0;
        fetch_ptr <= '0;
-@@ -309,7 +317,7 @@
+@@ -309,25 +317,17 @@
  
    // control state
    always_ff @(posedge clk) begin
@@ -53,7 +53,11 @@
        issue_held <= 1'b0;
        ack_ready <= 1'b0;
        ack_held <= 1'b0;
-@@ -321,13 +329,6 @@
+       eg_valid <= 1'b0;
+       fetch_pending <= 1'b0;
+       retry_pending <= 1'b0;
+-      head_made <= 1'b0;
+       head_sent <= 1'b0;
        head_parked <= 1'b0;
        rewind <= 1'b0;
        prefetch_count <= '0;
@@ -67,7 +71,12 @@
      end else begin
        issue_held <= issue_valid;
        ack_ready <= 1'b1;
-@@ -340,8 +341,30 @@
+@@ -335,13 +335,38 @@
+       eg_valid <= eg_load | (eg_open & head_take) | (eg_valid & ~eg_ready);
+       fetch_pending <= fetch_granted;
+       retry_pending <= follow_read & ~pin_retry;
+-      head_made <= pin_retry & pin_clean;
+       head_sent <= eg_open & head_take;
        head_parked <= ~eg_open & head_take;
        rewind <= rewind_request;
        prefetch_count <= prefetch_base + LEVEL_W'(prefetch_push) - LEVEL_W'(prefetch_pop);
@@ -76,9 +85,12 @@
 +
 +  // room, advances and events
 +  // while the port is down, every entry it holds and every descriptor that reaches it counts
-+  // as acknowledged, so the writes it is a member of go on retiring
++  // as acknowledged, so the writes it is a member of go on retiring. head_made follows the pins
++  // each cycle and acts only with the acknowledgement register, which is held empty, so it keeps
++  // the slice reset alone and the pins' path to it gains no gate.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
++      head_made <= 1'b0;
 +      room <= 1'b0;
 +      ack_advance <= '0;
 +      event_discard <= 1'b0;
@@ -88,6 +100,7 @@
 +      event_uncorrectable <= 1'b0;
 +      event_poison <= 1'b0;
 +    end else begin
++      head_made <= pin_retry & pin_clean;
        room <= SEQ_W'(wr_ptr - ack_ptr) <= ROOM_LIMIT;
 -      ack_advance <= ack_take ? ack_offset : '0;
 +      if (down) begin
@@ -195,7 +208,7 @@
 +    end
 +  end
 +
-+  // discarded entries, up to 129 in the cycle a port goes down
++  // discarded entries, up to 128 in the cycle a port goes down
 +  function automatic logic [COUNTER_W-1:0] add_next(input logic [COUNTER_W-1:0] count,
 +                                                   input logic clear,
 +                                                   input logic [SEQ_W-1:0] amount);

@@ -4,7 +4,7 @@ module mre_slice_patch
 #(
   // link state bits in the order that the ECO script connects them, with ack_next[0] and ack_after[1]
   // reset to 1
-  parameter int LINK_BITS = 68,
+  parameter int LINK_BITS = 67,
   parameter logic [LINK_BITS-1:0] LINK_RESET = (LINK_BITS'(1) << 40) | (LINK_BITS'(1) << 49)
 ) (
   input  logic                            clk,

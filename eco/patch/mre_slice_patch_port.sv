@@ -1,7 +1,7 @@
 module mre_slice_patch_port
   import mre_pkg::*;
 #(
-  parameter int LINK_BITS = 68,
+  parameter int LINK_BITS = 67,
   parameter logic [LINK_BITS-1:0] LINK_RESET = '0
 ) (
   input  logic                 clk,
