@@ -1161,7 +1161,8 @@ Model checking
 
 The go-back-N link, the retirement in issue order and the count-bank
 pipeline are model-checked with ``make model``, outside CI, by three Murphi
-models in ``model/murphi``. Each verifier is compiled with ``-O2 -mcx16``
+models in ``model/murphi``. The link and order models also take ports out of
+service through ``PORT_DOWN``. Each verifier is compiled with ``-O2 -mcx16``
 and run on four threads under a limit of five minutes.
 
 .. list-table::
@@ -1175,42 +1176,57 @@ and run on four threads under a limit of five minutes.
      - Result
    * - ``link``
      - pass
-     - 449,543
-     - 198 s (one thread)
+     - 920,807
+     - 169 s
      - no error, safety and liveness
    * - ``link_window``
      - fail
-     - 10
+     - 15
      - 0 s
      - descriptor loaded with the wrong handle
+   * - ``link_discard``
+     - fail
+     - 69
+     - 0 s
+     - every entry counted once, acknowledged or discarded
+   * - ``link_withdraw``
+     - fail
+     - 357
+     - 0 s
+     - descriptor sent after it was discarded
    * - ``order``
      - pass
-     - 766,690
-     - 280 s (one thread)
+     - 878,927
+     - 138 s
      - no error, safety
    * - ``order_live``
      - pass
-     - 57,477
-     - 35 s (one thread)
+     - 233,292
+     - 103 s
      - no error, safety and liveness
    * - ``order_both``
      - fail
-     - 2,324
-     - 0 s
+     - 7,309
+     - 1 s
      - slice retired a write before every member acknowledged it
    * - ``order_bank``
      - fail
-     - 274,654
-     - 49 s (one thread)
+     - 80,970
+     - 6 s
      - bank queue overflow
+   * - ``order_discard``
+     - fail
+     - 33
+     - 0 s
+     - acknowledged counts match the acknowledgements
    * - ``count_bank``
      - pass
      - 50,880
-     - 33 s
+     - 36 s
      - no error, safety and liveness
    * - ``count_bank_slots``
      - fail
-     - 121
+     - 56
      - 0 s
      - update used undefined SRAM data
    * - ``count_bank_slots_value``
@@ -1221,8 +1237,10 @@ and run on four threads under a limit of five minutes.
 
 Each expected failure is a variant of its model with one rule broken, made
 by the target itself, and the target requires both the failure and its
-message. The times marked one thread were measured on one core while a
-layout run held the others.
+message. The times were measured with the verifier held to six cores that
+other jobs also used. The liveness pass at the end is single-threaded and
+takes 100 s of the ``link`` run and 85 s of ``order_live``. The states of a
+failing run vary from run to run, because the threads share the search.
 
 Link model
 ----------
@@ -1235,33 +1253,48 @@ shared by the retry read from the ``ack_`` pins, the read of ``ack_seq + 1``
 and the sending reads, the prefetch buffer of depth 2 indexed by ``seq[0]``,
 the bypass, the egress register, the acknowledgement register, and the
 registered restart with its first-entry flags. Beside these it holds the
-pointers, the registered ``ack_advance``, and the slice's retirement for
-this port as a count with its place in an order FIFO of depth 4, a
-descriptor link and an acknowledgement link of one word each, foreign
+pointers, the registered ``ack_advance`` and ``ack_ready``, and the slice's
+retirement for this port as a count with its place in an order FIFO of depth
+4, a descriptor link and an acknowledgement link of one word each, foreign
 retries and the partner. Each copy carries its entry's sequence number
 modulo 16 in place of a descriptor, so a stale, aliased or misplaced copy
 differs from the right one. A read of a row written at the same edge, or of
 a freed entry, returns no value.
+
+The port's ``PORT_DOWN`` bit may be set in any cycle. The edge that ends
+such a cycle resets the link state, as ``link_rst_n`` does, and loads
+``ack_advance`` with the entries held plus the one being written. The
+writes that the FIFO took before the last link reset are counted apart from
+the port's current entries, and other members may hold them at the head of
+the FIFO, so that the port can come up, fill the FIFO and go down again
+before they retire.
 
 It checks that the partner takes only the expected number with the right
 data and that the egress register loads only the right data for its number,
 that no read data that met a write of its row is used, that no genuine
 acknowledgement is dropped and no foreign one taken, and that entries are
 freed once, at acknowledgement, and never overwritten before it. Every
-acknowledged entry must be counted exactly once and retire in order, only
-after the partner received it. After the edge that captures a restarting
-acknowledgement, at most one old descriptor may leave with ``ack_retry`` and
-at most two without it, and the descriptors on the ``eg_`` pins must then
-follow in order from ``ack_seq``. The prefetch buffer must never overflow,
-and with the read in flight it must hold exactly the entries from
-``send_ptr`` up to the fetch pointer. Freedom from deadlock is checked as a
-state from which every written entry can always be retired.
+entry must be counted exactly once, acknowledged or discarded, and retire in
+order, and an acknowledged entry only after the partner received it. After
+the edge that captures a restarting acknowledgement, at most one old
+descriptor may leave with ``ack_retry`` and at most two without it, and the
+descriptors on the ``eg_`` pins must then follow in order from ``ack_seq``.
+No descriptor may leave after the edge that discarded it, and after the port
+comes up the ``eg_`` pins and the partner must see the new entries in order
+from 0. The prefetch buffer must never overflow, and with the read in flight
+it must hold exactly the entries from ``send_ptr`` up to the fetch pointer.
+Freedom from deadlock is checked as a state from which every written entry
+can always be retired while ``PORT_DOWN`` stays at either value.
 
-It leaves out SEC-DED, poison, error injection, the counters, the
-``ds_ready`` notice and the registered room flag, reset, the other ports,
-the slice's head stage, the full sizes, and foreign acknowledgements without
-``ack_retry`` or inside the window. Loads of free prefetch slots made
-without a push are not modelled.
+It leaves out SEC-DED, poison, error injection, the counters (``DISCARD``
+among them), the ``ds_ready`` notice and the registered room flag, the core
+reset, the other ports, the slice's head stage, the full sizes, and foreign
+acknowledgements without ``ack_retry`` or inside the window. Loads of free
+prefetch slots made without a push are not modelled. Other members never
+hold a write of the port's current entries, which retire as soon as they are
+counted, up to two an edge. The replay rows keep their data through a link
+reset, and the model leaves them undefined, so a read of one is caught as a
+read of a row never written.
 
 The writer had to decide:
 
@@ -1288,52 +1321,91 @@ The writer had to decide:
 * The replay depth must divide the sequence space. The partner asks for a
   retry for every damaged or missing descriptor. A foreign acknowledgement
   inside the window cannot be told from a genuine one.
+* The link reset also clears the flag of a retry read started from the
+  pins, which the RTL keeps (see Ports out of service). The flag acts only
+  with the acknowledgement register, which the link reset empties, so the
+  two behave alike at the pins.
+* ``PORT_DOWN`` is read only by the edge that ends its cycle, so each edge
+  chooses it. A state with the bit set between edges would double the
+  states without adding a behaviour.
+* In the cycle in which the bit is first set the port works normally at its
+  pins. An acknowledgement in its acknowledgement register then changes
+  nothing, and the entries it would free are counted among those held. A
+  word on the ``ack_`` pins at an edge that resets the link leaves the same
+  state as none, so the model offers none there.
+* The partner is held in reset from the first edge that resets the link
+  until the bit clears, which empties both links and leaves it expecting 0.
+  A partner that ignores the link until it is reset at bring-up looks the
+  same from the port, because ``eg_valid`` and ``ack_ready`` are low
+  meanwhile.
+* Liveness is judged only in states after which the bit is fixed at 0 or at
+  1, so that a deadlock of a port in service cannot be left by taking it
+  down. The bit is fixed at 1 only after an edge that reset the link, since
+  every state with the bit set leads to one.
 
-Its expected failure, ``link_window``, takes the retry read's entry without
-the window check. From reset, a foreign retry one behind ``ack_ptr`` reads a
-row that was never written, and the egress register takes that data in the
-next cycle. The port's egress valid bit, data select and prefetch keep use
-the window-checked decision for that reason, while its clock-gate enable
-leaves the window out.
+Its expected failures take the retry read's entry without the window check
+(``link_window``), count only the descriptor being written at an edge that
+resets the link (``link_discard``), and keep the egress register's
+descriptor through the link reset (``link_withdraw``). In ``link_window``,
+from reset, a foreign retry one behind ``ack_ptr`` reads a row that was
+never written, and the egress register takes that data in the next cycle.
+The port's egress valid bit, data select and prefetch keep use the
+window-checked decision for that reason, while its clock-gate enable leaves
+the window out. In both other variants entry 0 is written at edge 2, and the
+bit is set in cycle 2. In ``link_discard`` the entry is then never counted.
+In ``link_withdraw`` the bypass loads entry 0 into the egress register at
+edge 3, which resets the link, and the entry leaves at edge 4 although it
+was counted as acknowledged at edge 3.
 
 The first model of the first architecture found L1, a read of a retired
 entry after two retries of one entry and an acknowledgement past the resend
 (*Bise-MRE design review*). The send restart that mends it (see
 Acknowledgement and restart) is kept, and the ``retry`` testbench run repeats
-the case at full size.
+the case at full size. The models with ``PORT_DOWN`` found no fault in the
+port or in the retirement.
 
 Order model
 -----------
 
 The order model holds slice 0 cycle by cycle with two ports: the input
 register, a slice order FIFO of 2 entries behind its two-entry head stage,
-the acknowledged count of each port fed by a registered ``ack_advance`` of 0
-to 2, up to two retirements a cycle and the ``dec_valid`` register. Slice 1
-appears only as its retirements, up to two a cycle of the writes it has
-taken. The top contains the capture register, the retired count of each
-slice, a top order FIFO of 2 entries with its head stage, up to two
-retirements a cycle and one bank queue of 2 entries, popped at any edge.
-Each write carries its issue order modulo 2 in place of its handle.
+the acknowledged count of each port fed by a registered ``ack_advance``, up
+to two retirements a cycle and the ``dec_valid`` register. Slice 1 appears
+only as its retirements, up to two a cycle of the writes it has taken. The
+top contains the capture register, the retired count of each slice, a top
+order FIFO of 2 entries with its head stage, up to two retirements a cycle
+and one bank queue of 2 entries, popped at any edge. Each write carries its
+issue order modulo 2 in place of its handle.
+
+A port in service advances by 0 to 2 entries an edge. A port may be down at
+any edge, and then takes no acknowledgement and advances by its
+unacknowledged entries plus the write in the input register, whose replay
+write falls at that edge, as the RTL's ``wr_ptr - ack_ptr`` and
+``issue_valid`` do. After that edge it holds no unacknowledged entry, so
+every later edge while it is down counts only the write being taken, and
+after it comes up every later write needs an acknowledgement.
 
 It checks that both FIFOs hold exactly the writes in flight, in issue order,
-that a slice retires a write only after every member port acknowledged it
-and the top only after every slice in its mask retired it, that the counts
-match the acknowledgements and retirements and stay within their widths, and
-that each bank queue returns its decrements in order without overflow.
-Liveness, that every write retires and every bank queue drains, is checked
-in the run ``order_live`` with both order FIFOs cut to one entry, because
-the verifier's liveness pass runs on one thread.
+that a slice retires a write only after every member port acknowledged it or
+discarded it and the top only after every slice in its mask retired it, that
+the counts match the acknowledgements, discards and retirements and stay
+within their widths, and that each bank queue returns its decrements in
+order without overflow. Liveness, that every write retires and every bank
+queue drains, is checked in the run ``order_live`` with both order FIFOs cut
+to one entry, because the verifier's liveness pass runs on one thread.
 
 The two ports of slice 0 are declared symmetric, as are the two tag values,
 and the bank queue is rotated after every edge so that its head is entry 0.
+A port is taken down at an edge only when it holds an unacknowledged entry
+or one is being written, since it otherwise advances by 0 as in service.
 None of these drops a behaviour. The model leaves out slices 2 and 3, ports
 beyond two, the other three bank queues, the ``in_ready`` and room reserves,
-reset and the full sizes. Of the seven member masks it keeps four: both ports
-of slice 0 alone, slice 1 alone, and each single port of slice 0 together
-with slice 1. That keeps every slice pattern at the top and every port
-pattern in slice 0, but not every pairing of the two. The liveness run never
-has two entries in an order store, so it never refills both head entries at
-one edge.
+the ``DISCARD`` counters, reset and the full sizes. Of the seven member masks
+it keeps four: both ports of slice 0 alone, slice 1 alone, and each single
+port of slice 0 together with slice 1. That keeps every slice pattern at the
+top and every port pattern in slice 0, but not every pairing of the two. The
+liveness run never has two entries in an order store, so it never refills
+both head entries at one edge.
 
 The writer had to decide:
 
@@ -1346,10 +1418,18 @@ The writer had to decide:
 * The slice's room counts the write still in its input register.
 * The second head write of the top may retire into the same bank queue only
   when that queue has two free places.
+* A port's ``PORT_DOWN`` bit is chosen with each edge, as in the link model.
+  Liveness is judged only in states after which both bits are fixed, and a
+  bit is fixed at 1 only when its port holds no unacknowledged entry, as
+  after every edge at which it is down.
 
 Its expected failures are the second retirement checking a count of one for
-a port that is a member of both head writes (``order_both``), and the second
-retirement into the same bank checking room for one (``order_bank``).
+a port that is a member of both head writes (``order_both``), the second
+retirement into the same bank checking room for one (``order_bank``), and a
+port that goes down counting only the write being taken (``order_discard``).
+In ``order_discard`` two writes to both ports of slice 0 are taken at edges
+1 and 2, and one port is down at edge 3, where it holds the first and the
+second is written. Its ``ack_advance`` of 1 then covers two discards.
 
 Count-bank model
 ----------------

@@ -6,8 +6,11 @@ const
   tag_count: 16;
   link_depth: 1;
   retry_window_check: true;
+  down_held_count: true;
+  down_withdraw: true;
 
 type
+  fixed_t: enum { bit_free, bit_clear, bit_set };
   seq_t: 0..seq_count - 1;
   entry_t: 0..entries - 1;
   slot_t: 0..prefetch_depth - 1;
@@ -24,6 +27,9 @@ type
   end;
 
 var
+  -- low in the cycle after an edge that reset the link
+  ack_ready: boolean;
+
   -- port pointers
   wr_ptr: seq_t;
   send_ptr: seq_t;
@@ -61,7 +67,10 @@ var
   egress: descriptor_t;
 
   -- slice retirement, seen from this port: order_head is the port's entry at
-  -- the head of the order FIFO and acked the port's count
+  -- the head of the order FIFO and acked the port's count. The earlier writes
+  -- in the FIFO ahead of order_head were written before the port's link was
+  -- last reset
+  earlier: 0..order_depth;
   order_head: seq_t;
   acked: 0..order_depth;
 
@@ -82,13 +91,18 @@ var
   -- wr_ptr and expected to that range. ack_genuine marks a partner word in the
   -- acknowledgement register, read_met_write a read whose row was written at
   -- its edge, wire_next the number the eg_ pins must carry next and
-  -- old_pending an old descriptor still allowed after a restart
+  -- old_pending an old descriptor still allowed after a restart.
+  -- egress_discarded marks an egress register that kept its descriptor
+  -- through a link reset, and down_fixed a PORT_DOWN bit that no longer
+  -- changes, so that a deadlock cannot be left by changing it
   wr_lap: boolean;
   expected_lap: boolean;
   ack_genuine: boolean;
   read_met_write: boolean;
   wire_next: seq_t;
   old_pending: boolean;
+  egress_discarded: boolean;
+  down_fixed: fixed_t;
 
 function distance(first: seq_t; last: seq_t): seq_t;
 begin
@@ -204,6 +218,7 @@ end;
 
 startstate
 begin
+  ack_ready := true;
   wr_ptr := 0;
   send_ptr := 0;
   fetch_ptr := 0;
@@ -227,6 +242,7 @@ begin
   prefetch_count := 0;
   egress_valid := false;
   undefine egress;
+  earlier := 0;
   order_head := 0;
   acked := 0;
   undefine down;
@@ -243,6 +259,8 @@ begin
   read_met_write := false;
   wire_next := 0;
   old_pending := false;
+  egress_discarded := false;
+  down_fixed := bit_free;
 end;
 
 -- one clock edge of the port, with the inputs of the cycle before it
@@ -252,11 +270,22 @@ end;
 --   take        the ack_ pins carry the head of the up link
 --   foreign     the ack_ pins carry a foreign retry, 1 or 3 behind ack_ptr or
 --               1 or 3 ahead of high_ptr as the window is checked
-ruleset arrive: boolean; ready: boolean; take: boolean; foreign: 0..4 do
+--   port_down   PORT_DOWN in the cycle before, which resets the link state
+--   head_waits  other members hold an earlier write at the head of the order
+--               FIFO, so nothing retires
+-- a word taken from the ack_ pins at an edge that resets the link leaves the
+-- same state as none, so none is taken there
+ruleset arrive: boolean; ready: boolean; take: boolean; foreign: 0..4;
+        port_down: boolean; head_waits: boolean do
 rule "clock"
+  (head_waits -> earlier > 0) &
+  (port_down -> !take & foreign = 0) &
+  (down_fixed = bit_clear -> !port_down) &
+  (down_fixed = bit_set -> port_down) &
   (ready -> egress_valid & down_count < link_depth) &
   (take -> up_count > 0) &
-  (foreign != 0 -> !take)
+  (foreign != 0 -> !take) &
+  (take | foreign != 0 -> ack_ready)
 ==>
 var
   held_seq: seq_t;
@@ -440,6 +469,7 @@ begin
 
   -- eg_ pins: old descriptors, then every descriptor in order
   if ready then
+    assert !egress_discarded "descriptor sent after it was discarded";
     if old_pending then
       old_pending := false;
     else
@@ -462,6 +492,7 @@ begin
     endif;
     egress.seq := send_base;
     egress_valid := true;
+    egress_discarded := false;
     check_load(egress.seq, egress.tag);
   elsif eg_open & head_take then
     if head_read then
@@ -472,9 +503,11 @@ begin
     endif;
     egress.seq := ack_in.seq;
     egress_valid := true;
+    egress_discarded := false;
     check_load(egress.seq, egress.tag);
   elsif ready then
     egress_valid := false;
+    egress_discarded := false;
     undefine egress;
   endif;
 
@@ -515,23 +548,37 @@ begin
   endif;
 
   -- slice retirement counts the acknowledgements of the previous edge
-  if acked < 2 then
+  if head_waits then
+    retire := 0;
+  elsif acked < 2 then
     retire := acked;
   else
     retire := 2;
   endif;
   for j: 1..2 do
     if j <= retire then
-      assert order_head != ack_ptr "retired before acknowledgement";
-      assert partner_has(order_head) "retired before the partner has it";
-      order_head := next(order_head);
+      if earlier > 0 then
+        earlier := earlier - 1;
+      else
+        assert order_head != ack_ptr "retired before acknowledgement";
+        assert partner_has(order_head) "retired before the partner has it";
+        order_head := next(order_head);
+      endif;
     endif;
   endfor;
   acked := acked - retire + ack_advance;
 
-  -- acknowledgement frees entries
+  -- acknowledgement frees entries. While down, every entry held and the one
+  -- being written count as acknowledged, and their writes become earlier ones.
   ack_advance := 0;
-  if ack_take then
+  if port_down then
+    if down_held_count then
+      ack_advance := distance(ack_ptr, wr_ptr) + (issue_valid ? 1 : 0);
+    else
+      ack_advance := issue_valid ? 1 : 0;
+    endif;
+    earlier := earlier + distance(order_head, wr_ptr) + (issue_valid ? 1 : 0);
+  elsif ack_take then
     for j: 0..entries - 1 do
       if j < ack_offset then
         s := (ack_ptr + j) % seq_count;
@@ -542,8 +589,8 @@ begin
     ack_advance := ack_offset;
   endif;
 
-  -- replay write
-  if issue_valid then
+  -- replay write, whose row is dead while down
+  if issue_valid & !port_down then
     assert distance(ack_after_edge, wr_ptr) < entries "entry overwritten before acknowledgement";
     assert isundefined(replay[wr_ptr % entries]) "entry overwritten before acknowledgement";
     replay[wr_ptr % entries] := tag_of(wr_ptr);
@@ -568,7 +615,7 @@ begin
 
   -- a restart allows the descriptor in the egress register after the
   -- acknowledgement edge, and without a retry the next one too
-  if rewind_request then
+  if rewind_request & !port_down then
     old_words := (ready ? 1 : 0) + ((egress_valid & !head_sent) ? 1 : 0);
     assert old_words <= (ack_in.retry ? 1 : 2) "more old descriptors than the interface allows";
     old_pending := egress_valid & !head_sent;
@@ -594,9 +641,52 @@ begin
     up_count := up_count - 1;
   endif;
 
+  -- link reset while down. The replay rows keep stale data in the RTL and
+  -- are undefined here, so that a read of them is caught. The partner is
+  -- held in reset, which empties both links, and expects 0 when released.
+  if port_down then
+    wr_ptr := 0;
+    wr_lap := false;
+    send_ptr := 0;
+    fetch_ptr := 0;
+    high_ptr := 0;
+    ack_ptr := 0;
+    order_head := 0;
+    issue_held := false;
+    ack_held := false;
+    undefine ack_in;
+    ack_genuine := false;
+    fetch_pending := false;
+    retry_pending := false;
+    head_made := false;
+    head_sent := false;
+    head_parked := false;
+    rewind := false;
+    prefetch_count := 0;
+    if down_withdraw then
+      egress_valid := false;
+      undefine egress;
+    endif;
+    egress_discarded := egress_valid;
+    undefine replay;
+
+    expected := 0;
+    expected_lap := false;
+    nak_sent := false;
+    nak_due := false;
+    ack_due := false;
+    undefine down;
+    down_count := 0;
+    undefine up;
+    up_count := 0;
+    wire_next := 0;
+    old_pending := false;
+  endif;
+  ack_ready := !port_down;
+
   -- issue input, needs port room and order FIFO room
   issue_valid := arrive & distance(ack_ptr, wr_ptr) < entries &
-                 distance(order_head, wr_ptr) < order_depth;
+                 earlier + distance(order_head, wr_ptr) < order_depth;
 
   -- registers that the restart overrides, and prefetch entries outside the
   -- buffer, are never read, so they are cleared to keep the state space down
@@ -627,6 +717,17 @@ begin
 
   -- every sequence number is taken relative to ack_ptr
   rotate(ack_ptr);
+end;
+end;
+
+-- a bit fixed at 1 is fixed after an edge that reset the link, because every
+-- state before that edge leads to such a state
+ruleset bit: boolean do
+rule "PORT_DOWN fixed"
+  down_fixed = bit_free & (bit -> !ack_ready)
+==>
+begin
+  down_fixed := bit ? bit_set : bit_clear;
 end;
 end;
 
@@ -686,7 +787,7 @@ invariant "pointer order"
   distance(ack_ptr, high_ptr) <= distance(ack_ptr, wr_ptr) &
   distance(ack_ptr, wr_ptr) <= entries &
   distance(order_head, ack_ptr) <= distance(order_head, wr_ptr) &
-  distance(order_head, wr_ptr) <= order_depth;
+  earlier + distance(order_head, wr_ptr) <= order_depth;
 
 -- send_ptr may lag ack_ptr while acknowledged entries already taken still leave
 invariant "send and fetch pointers"
@@ -700,8 +801,8 @@ invariant "taken entries in the prefetch buffer or the read in flight"
 invariant "partner inside the window"
   distance(ack_ptr, expected) <= distance(ack_ptr, high_ptr);
 
-invariant "every acknowledged entry counted once"
-  distance(order_head, ack_ptr) = acked + ack_advance;
+invariant "every entry counted once, acknowledged or discarded"
+  earlier + distance(order_head, ack_ptr) = acked + ack_advance;
 
 invariant "acknowledged entries freed"
   forall s: seq_t do
@@ -715,4 +816,4 @@ invariant "acknowledged entries freed"
   endforall;
 
 liveness "retirement always goes on"
-  order_head = wr_ptr;
+  down_fixed = bit_free | (earlier = 0 & order_head = wr_ptr);

@@ -5,12 +5,14 @@ const
   top_depth: 2;
   queue_depth: 2;
   ack_max: 2;
+  down_choice: ack_max + 1;
 
   -- widths of the counts, clog2(depth + 3) bits as in the RTL
   acked_max: 7;
   done_max: 7;
 
   both_check: true;
+  down_held_count: true;
   -- liveness is checked apart, at slice_depth and top_depth 1
   liveness_check: false;
   same_bank_check: true;
@@ -28,6 +30,8 @@ type
   head_t: 0..1;
   queue_index_t: 0..queue_depth - 1;
   ack_t: 0..ack_max;
+  choice_t: 0..down_choice;
+  advance_t: 0..writes_max;
 
   -- the tag, issue order modulo 2, stands for handle and count
   tag_t: scalarset(2);
@@ -59,7 +63,7 @@ var
   slice_valid: array [head_t] of boolean;
   slice_stage: array [head_t] of members_t;
   acked: array [port_t] of 0..acked_max;
-  advance: array [port_t] of ack_t;
+  advance: array [port_t] of advance_t;
 
   -- dec_valid of both slices
   dec_valid: array [slice_t] of array [head_t] of boolean;
@@ -79,8 +83,9 @@ var
   occupied: array [bank_t] of 0..queue_depth;
 
   -- ghost state: writes in issue order with the tag of the oldest, whether the
-  -- youngest is still in the slice input registers, and the decrements each
-  -- bank queue should hold
+  -- youngest is still in the slice input registers, the decrements each
+  -- bank queue should hold, and PORT_DOWN bits that no longer change, so that
+  -- the liveness check cannot leave a deadlock by changing them
   writes: array [0..writes_max - 1] of write_t;
   write_count: 0..writes_max;
   oldest_tag: tag_t;
@@ -88,6 +93,8 @@ var
   unacked: array [port_t] of 0..writes_max;
   other_waiting: 0..writes_max;
   expected: array [bank_t] of array [queue_index_t] of tag_t;
+  down_fixed: boolean;
+  fixed_down: array [port_t] of boolean;
 
 function same_members(a: members_t; b: members_t): boolean;
 begin
@@ -107,20 +114,36 @@ begin
 end;
 
 -- choices of the clock rule, one per port in loop order
-function choice(index: 0..ports - 1; first: ack_t; second: ack_t): ack_t;
+function choice(index: 0..ports - 1; first: choice_t; second: choice_t): choice_t;
 begin
   return index = 0 ? first : second;
 end;
 
-function acks_open(first: ack_t; second: ack_t): boolean;
+-- a port is taken down only where that differs from an advance of 0, unless
+-- its bit is fixed
+function acks_open(first: choice_t; second: choice_t): boolean;
 var
   index: 0..ports;
   open: boolean;
+  c: choice_t;
+  writing: boolean;
 begin
   index := 0;
   open := true;
   for p: port_t do
-    if choice(index, first, second) > unacked[p] then
+    c := choice(index, first, second);
+    writing := held;
+    if held then
+      writing := held_members[p];
+    endif;
+    if c != down_choice & c > unacked[p] then
+      open := false;
+    endif;
+    if down_fixed then
+      if (c = down_choice) != fixed_down[p] then
+        open := false;
+      endif;
+    elsif c = down_choice & unacked[p] = 0 & !writing then
       open := false;
     endif;
     index := index + 1;
@@ -308,16 +331,19 @@ begin
   write_count := 0;
   oldest_tag := first_tag;
   in_input := false;
+  down_fixed := false;
+  undefine fixed_down;
 end;
 end;
 
 -- one clock edge
 --   write      members in slice 0, members in slice 1 and bank of a write
 --              taken at this edge, no_write for none
---   ack0/1     new ack_advance of the ports of slice 0
+--   ack0/1     new ack_advance of the ports of slice 0, or down_choice for a
+--              port whose PORT_DOWN bit is set in the cycle before the edge
 --   other      writes slice 1 retires at this edge
 --   popped     the banks that take the head of their queue
-ruleset write: 0..no_write; ack0: ack_t; ack1: ack_t; other: 0..2;
+ruleset write: 0..no_write; ack0: choice_t; ack1: choice_t; other: 0..2;
         popped: 0..bank_sets - 1 do
 rule "clock"
   other <= other_waiting & (write = no_write | room()) &
@@ -325,7 +351,8 @@ rule "clock"
   acks_open(ack0, ack1)
 ==>
 var
-  new_advance: array [port_t] of ack_t;
+  new_advance: array [port_t] of advance_t;
+  marked: array [port_t] of advance_t;
   pop: array [bank_t] of boolean;
   bits: 1..7;
   index: 0..ports;
@@ -355,7 +382,7 @@ var
   fetched: 0..2;
   level: 0..top_depth + 2;
   taken: 0..2;
-  sum: 0..acked_max + ack_max + 2;
+  sum: 0..acked_max + writes_max + 2;
   found: 0..writes_max;
   left: 0..writes_max;
   removed: 0..2;
@@ -369,9 +396,22 @@ var
   next_entry: array [head_t] of top_entry_t;
   next_valid: array [head_t] of boolean;
 begin
+  -- a port that is down counts its unacknowledged entries and the one being
+  -- written as acknowledged
   index := 0;
   for p: port_t do
-    new_advance[p] := choice(index, ack0, ack1);
+    if choice(index, ack0, ack1) = down_choice then
+      marked[p] := unacked[p];
+      if held then
+        if held_members[p] then
+          marked[p] := marked[p] + 1;
+        endif;
+      endif;
+      new_advance[p] := down_held_count ? marked[p] : marked[p] - unacked[p];
+    else
+      new_advance[p] := choice(index, ack0, ack1);
+      marked[p] := new_advance[p];
+    endif;
     index := index + 1;
   endfor;
   for b: bank_t do
@@ -485,9 +525,9 @@ begin
     endif;
   endfor;
 
-  -- acknowledgements of this edge, oldest entries first
+  -- acknowledgements and discards of this edge, oldest entries first
   for p: port_t do
-    left := new_advance[p];
+    left := marked[p];
     for i: 0..writes_max - 1 do
       if left > 0 & i < write_count then
         if writes[i].slices[0] & !writes[i].retired[0] then
@@ -749,5 +789,40 @@ invariant "bank queues hold their decrements"
     endforall
   endforall;
 
+-- a bit is fixed at 1 only when the port holds no unacknowledged entry, as
+-- after every edge at which it is down
+function fix_open(first: boolean; second: boolean): boolean;
+var
+  index: 0..ports;
+  open: boolean;
+begin
+  index := 0;
+  open := true;
+  for p: port_t do
+    if (index = 0 ? first : second) & unacked[p] != 0 then
+      open := false;
+    endif;
+    index := index + 1;
+  endfor;
+  return open;
+end;
+
+ruleset first: boolean; second: boolean do
+rule "PORT_DOWN fixed"
+  liveness_check & !down_fixed & fix_open(first, second)
+==>
+var
+  index: 0..ports;
+begin
+  index := 0;
+  for p: port_t do
+    fixed_down[p] := index = 0 ? first : second;
+    index := index + 1;
+  endfor;
+  down_fixed := true;
+end;
+end;
+
 liveness "every write retires"
-  !liveness_check | (write_count = 0 & forall b: bank_t do occupied[b] = 0 endforall);
+  !liveness_check | !down_fixed |
+  (write_count = 0 & forall b: bank_t do occupied[b] = 0 endforall);
