@@ -92,12 +92,12 @@ check-handoff: check-handoff-$(1)
 handoff-$(1): $$($(1)_VIEWS)
 endef
 
-# release 1.1: the ECO slice, and the engine as released with the ECO slice inside; the sign-off runs that
-# the checks compare with are those of the ECO configurations
+# release 1.1: the ECO databases of both levels; the sign-off runs that the checks compare with are those of
+# the ECO configurations
 HANDOFF_SLICE_FINAL ?= $(ECO_SLICE)/final
 HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE)/views
 HANDOFF_TOP_FINAL ?= $(ECO_TOP)/final
-HANDOFF_TOP_DB ?= $(TOP)/final/6_final.odb
+HANDOFF_TOP_DB ?= $(ECO_TOP)/final/6_final.odb
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mre_slice_eco-full
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top_eco-full
 

@@ -471,7 +471,43 @@ behind it and ``in_ready`` falls for all 32 ports. A stalled free link stops
 its bank queue then fills, so that the next write of that bank at the head of
 the top order FIFO holds the other banks' retirements too. The chip must
 therefore keep every member port's ``eg_ready`` and every ``fr_ready`` moving
-for the engine to take one write a cycle.
+for the engine to take one write a cycle, or take the port out of service.
+
+Ports out of service
+====================
+
+From release 1.1 a port whose link is down is taken out of service through
+its slice's ``PORT_DOWN`` register, and the other 31 ports go on at one
+write a cycle. Engine port ``p`` is bit ``p % 8`` of ``PORT_DOWN`` at
+register address ``0x800 + 64 (p / 8) + 0x22``, and its count of discarded
+entries is ``DISCARD`` at ``0x800 + 64 (p / 8) + 0x28 + p % 8``. The
+function and its edges are specified in *Bise-MRE interface, Ports out of
+service*. The register holds the eight ports of a slice, so software writes
+it by read, modify and write, and one access at a time.
+
+To take port ``p`` out of service:
+
+#. Hold the partner of port ``p`` in reset, or make it ignore the link.
+#. Read ``PORT_DOWN`` of the slice, set bit ``p % 8`` and write it back.
+   From the edge after the write takes effect, ``eg_valid`` and
+   ``ack_ready`` of the port are low, every entry it held counts as
+   acknowledged, and so does every later descriptor that reaches it. The
+   descriptors that the partner holds without having acknowledged them are
+   void, since their handles may be returned within a few cycles.
+#. Read ``DISCARD`` of the port if the count is wanted, and write it to
+   clear it.
+
+To bring port ``p`` back into service:
+
+#. With the bit still set, reset the partner, so that it expects sequence
+   number 0 and holds no acknowledgement of the old stream.
+#. Read ``PORT_DOWN``, clear bit ``p % 8`` and write it back. The port
+   starts empty, ``ack_ready`` rises one edge after the write takes effect,
+   and the first descriptor that it keeps is sent with ``eg_seq`` 0.
+   ``PORT_STATUS`` of the port reads 0 in every field until then.
+
+A core reset puts every port back into service. A register-port reset
+leaves ``PORT_DOWN`` and ``DISCARD`` as they are.
 
 Resets
 ======

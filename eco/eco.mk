@@ -81,7 +81,7 @@ $(ECO_SLICE)/views/mre_slice_fast.lib $(ECO_SLICE)/views/mre_slice_typical.lib: 
 		flow/mre_slice/views.tcl
 	$(call layout_corners,mre_slice,views,$(ECO_SLICE)/views,$*)
 
-# the engine as released, against the ECO slice's views; an ECO round on it would replace this copy
+# the engine, timed again against the ECO slice's views
 ECO_TOP = $(ECO)/mre_top
 ECO_SLICE_VIEWS = $(ECO_SLICE)/views
 ECO_SLICE_VIEW_FILES = $(ECO_SLICE_VIEWS)/mre_slice.lef \
@@ -91,11 +91,17 @@ ECO_SLICE_VIEW_FILES = $(ECO_SLICE_VIEWS)/mre_slice.lef \
 
 eco-top: $(ECO_TOP)/final/mre_top.gds $(ECO_TOP)/final/mre_top.spef $(ECO_SLICE_VIEW_FILES)
 
-$(ECO_TOP)/final/6_final.def: $(TOP)/final/6_final.def
-	mkdir -p $(@D) && cp $< $@
+# an ECO round on the routed release 1.0 engine: its timing against the ECO slice's views, on sign-off's
+# parasitics, and threshold swaps where it misses
+$(ECO_TOP)/final/%: export MACROS = $(TOP_MACROS)
+$(ECO_TOP)/final/%: export SDC = $(TOP_SDC)
+$(ECO_TOP)/final/%: export FROM = $(TOP)/final/6_final.odb
+$(ECO_TOP)/final/%: export SPEF = $(TOP)/final/mre_top.spef
+$(ECO_TOP)/final/%: export SLICE_VIEWS = $(ECO_SLICE_VIEWS)
 
-$(ECO_TOP)/final/mre_top.v: $(TOP)/final/mre_top.v
-	mkdir -p $(@D) && cp $< $@
+$(ECO_TOP)/final/6_final.odb $(ECO_TOP)/final/6_final.def $(ECO_TOP)/final/mre_top.v &: $(TOP)/final/6_final.odb \
+		$(TOP)/final/mre_top.spef $(ECO_SLICE_VIEW_FILES) $(TOP_SDC) eco/mre_top_timing.tcl eco/run.tcl
+	$(call eco_layout,mre_top,timing,$(ECO_TOP)/final,slow fast)
 
 $(ECO_TOP)/final/mre_top.spef: $(ECO_TOP)/final/6_final.def $(ECO_SLICE_VIEWS)/mre_slice.lef flow/handoff/parasitics.tcl \
 		flow/handoff/load.tcl
@@ -108,7 +114,7 @@ $(ECO_TOP)/final/mre_top.gds: $(ECO_TOP)/final/6_final.def $(ECO_SLICE_VIEWS)/mr
 # sign-off of the ECO configurations: the design as release 1.1 gives it
 ECO_SLICE_SIGNOFF = signoff/mre_slice_eco.toml
 ECO_TOP_SIGNOFF = signoff/mre_top_eco.toml
-.PHONY: signoff-eco-top own-checks-eco ci-signoff-eco-slice ci-signoff-eco-top
+.PHONY: signoff-eco-top own-checks-eco ci-signoff-eco-slice ci-signoff-eco-top pictures-eco
 
 $(BUILD)/signoff/mre_slice_eco-full/report.json: $(ECO_SLICE)/final/6_final.def $(ECO_SLICE)/final/mre_slice.gds \
 		$(ECO_SLICE)/synth/mre_slice.v $(ECO_SRC)/stamp
@@ -134,3 +140,10 @@ ci-signoff-eco-slice: $(ECO_SRC)/stamp
 
 ci-signoff-eco-top: $(ECO_SRC)/stamp
 	signoff run $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco-top
+
+# picture of the ECO slice
+pictures-eco: runs/mre_slice_eco_route.png
+
+runs/mre_slice_eco_route.png: $(ECO_SLICE)/final/6_final.def flow/common/picture.tcl
+	MACROS="$(SLICE_MACROS)" DEF=$(abspath $<) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(ECO_SLICE)/final/picture.log 2>&1

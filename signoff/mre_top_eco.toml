@@ -12,9 +12,26 @@ synth = "build/mre_top/synth/mre_top.v"
 def = "build/eco/mre_top/final/6_final.def"
 gds = "build/eco/mre_top/final/mre_top.gds"
 
+# the ECO round swaps the threshold of some link buffers in place; every cell, place, wire and pin stays
 [frozen]
 start = "build/mre_top/final/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 40
 
 # scan data, which carries nothing in functional operation; the bound leaves the wire to each slice its time
 [[timing.port]]
