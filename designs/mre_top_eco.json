@@ -70,7 +70,10 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=limits"
+      "+test=limits",
+      "+test=port_down",
+      "+test=port_up",
+      "+test=port_down_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -319,3 +319,94 @@ concrete cases by a reader who had no part in the change. Its findings:
      - minor
      - Corrected in the specification.
      - reading of the specification
+
+Ports out of service
+--------------------
+
+The port-down function of release 1.1 was reviewed in the same way, from the requirements and the
+changed sections of *Bise-MRE interface* and *Bise-MRE specification*, with the RTL patch to check the
+documents against. The cases of the table were worked cycle by cycle. No case lost or freed a handle
+twice inside the engine, the slice's acknowledged count cannot wrap (at most 258 against 9 bits), and
+the state that the port does not hold at its reset values is used only under a valid bit that it does.
+The testbench and the Murphi models added later found the last row.
+
+.. list-table:: Findings on the port-down change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The partner raises an acknowledgement in cycle ``W + 1`` and holds
+       it while ``ack_ready`` is low. After the port comes back it is
+       transferred at ``U + 2``, lies in the window of the new stream, and
+       frees entry 0 before the partner has it.
+     - serious
+     - The partner's duties are specified: it is reset before the bit is
+       cleared, expects 0 and holds no acknowledgement of the old stream.
+       The integration notes give the software sequence.
+     - ``port_up`` (partner reset by the sequence), link model (partner
+       held in reset while the port is down)
+   * - P2
+     - Descriptors that the partner received but did not acknowledge count
+       as done, and their handles may return from ``W + 3`` while the
+       partner still holds them.
+     - serious
+     - Specified as void from ``W + 1``; the partner must not act on them.
+     - ``port_down`` (every handle freed once)
+   * - P3
+     - The change was neither model-checked nor tested.
+     - serious
+     - Link and order models with down and up events; ``port_down``,
+       ``port_up`` and ``port_down_cases``.
+     - ``make model``, the three runs
+   * - P4
+     - Which descriptors are kept or discarded was given by an internal
+       edge.
+     - minor
+     - The replay write is tied to the pins: ``ds_`` word in cycle ``t``,
+       written at ``t + 2``; ingress edge ``e``, written at ``e + 5``.
+       ``W`` falls between ``reg_req`` and ``reg_ack`` rising.
+     - ``port_up`` (first kept write at ``U - 4``), ``port_down_cases``
+   * - P5
+     - The largest discard in one cycle was given as 129; the reserve
+       bounds it at 128.
+     - minor
+     - Corrected.
+     - ``port_down_cases`` (room limit, 128 outstanding)
+   * - P6
+     - The egress data was said to keep its value while down; the egress
+       register may load at ``W + 1``.
+     - minor
+     - Egress data is not specified until the first descriptor after the
+       return to service.
+     - ``port_down_cases``
+   * - P7
+     - An injection armed while down and not spent before the return
+       corrupts the first kept descriptor, where the text said it is always
+       discarded.
+     - minor
+     - Both outcomes specified.
+     - ``port_down_cases`` (both cases)
+   * - P8
+     - A ``PORT_DOWN`` write cut by a core reset: the text said it is
+       always performed again. The testbench found that a write the core
+       had already performed is acknowledged during the reset and cleared
+       by it, which the release 1.0 text on accesses during a reset did not
+       allow for either.
+     - minor
+     - Both cases and the acknowledge during the reset are specified;
+       software reads ``PORT_DOWN`` back after a core reset.
+     - ``port_down_cases`` (a reset before and after the core takes the
+       write)
+   * - P9
+     - Release 1.0 wording contradicted the new function: ``ack_ready``
+       always high, numbering from 0 only after a core reset, retirement
+       only by acknowledgement, the cleared-counter rule, ``ds_ready``'s
+       edge.
+     - minor
+     - Corrected in both documents.
+     - reading of the documents

@@ -875,7 +875,10 @@ Requests that meet
      - performed normally, and ``STATUS`` bit 0 reads 1
    * - a register access while ``rst_n`` is asserted
      - waits. ``reg_ack`` rises once the core is out of reset and has
-       performed it.
+       performed it. An access that the core performed before ``rst_n``
+       fell is complete, and its ``reg_ack`` may rise while ``rst_n`` is
+       asserted, because the acknowledge is already on its way to the
+       ``reg_clk`` side.
    * - a port taken out of service in the cycle in which a descriptor
        reaches it, that is, with its replay write at edge ``W`` or ``W + 1``
        (its ``ds_`` word in cycle ``W - 2`` or ``W - 1``)
@@ -907,9 +910,10 @@ Requests that meet
        entries, from ``eg_seq`` 0, need the partner's acknowledgements.
    * - a core reset while a port is out of service
      - ``PORT_DOWN`` reads 0 after the reset and every port is in service,
-       unless a write to ``PORT_DOWN`` was in progress. That write is
-       performed again after the reset (see Core reset alone), and its
-       ports go out of service again.
+       unless a write to ``PORT_DOWN`` was in progress that the core had not
+       yet performed. That write is performed after the reset (see Core
+       reset alone), and its ports go out of service. A write that the core
+       had performed is complete, and the reset clears its bits.
    * - a register-port reset while a port is out of service
      - ``PORT_DOWN`` and ``DISCARD`` keep their values and traffic goes on.
    * - an error injection armed for a port that is out of service
@@ -972,7 +976,10 @@ A register access that the core had not finished is performed again once the
 core is out of reset, provided ``reg_req`` is still high. A group write
 written twice gives the same bitmap, a write to a counter clears it again, and
 a read returns the value after the reset. An access whose ``reg_ack`` had
-already risen is complete.
+already risen is complete, and so is one that the core had performed before
+``rst_n`` fell, whose ``reg_ack`` may rise during the reset. A write to
+``PORT_DOWN`` performed so is cleared by the reset, so software reads
+``PORT_DOWN`` back after a core reset and writes it again if needed.
 
 Register-port reset alone
 -------------------------

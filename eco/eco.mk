@@ -126,13 +126,17 @@ signoff-eco-top: $(ECO_TOP)/final/6_final.def $(ECO_TOP)/final/mre_top.gds $(BUI
 
 # the project's own checks on the ECO databases: clock insertion, scan shift and the reset run on the
 # netlists, flat timing of the engine with four ECO slices and its budget record
-ECO_CHECKS = SLICE_NETLIST=$(ECO_SLICE)/final/mre_slice.v NETSIM_OUT=$(ECO)/netsim \
+ECO_CHECKS = SLICE_NETLIST=$(ECO_SLICE)/final/mre_slice.v TOP_NETLIST=$(ECO_TOP)/final/mre_top.v NETSIM_OUT=$(ECO)/netsim \
 	FLAT_SLICE_NETLIST=$(ECO_SLICE)/final/mre_slice.v FLAT_SLICE_SPEF=$(ECO_SLICE)/final/mre_slice.spef \
-	FLAT_TOP_NETLIST=$(ECO_TOP)/final/mre_top.v FLAT_TOP_SPEF=$(ECO_TOP)/final/mre_top.spef FLAT_OUT=$(ECO)/flat
+	FLAT_TOP_NETLIST=$(ECO_TOP)/final/mre_top.v FLAT_TOP_SPEF=$(ECO_TOP)/final/mre_top.spef FLAT_OUT=$(ECO)/flat \
+	FLAT=$(ECO)/flat
 
 own-checks-eco: $(ECO_SLICE)/final/mre_slice.spef $(ECO_TOP)/final/mre_top.spef $(ECO_TOP)/final/mre_top.v
 	python3 scripts/check_insertion.py --figures $(ECO_SLICE)/final/6_final.clock --limit-ps 350
-	$(MAKE) -k $(ECO_CHECKS) netlist-sims flat-timing budget-record
+	python3 scripts/check_insertion.py --figures $(ECO_TOP)/final/6_final.clock --limit-ps 595
+	python3 scripts/check_slvt.py --def $(ECO_SLICE)/final/6_final.def
+	python3 scripts/check_slvt.py --def $(ECO_TOP)/final/6_final.def
+	$(MAKE) -k $(ECO_CHECKS) netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
 # function checks of the ECO configurations, for CI
 ci-signoff-eco-slice: $(ECO_SRC)/stamp

@@ -53,3 +53,8 @@ top_route_07,2026-12-22,2d00a74,mre_top,route,0.000,0.000,0.008,0,0,,33898,laid 
 flat_05,2026-12-22,2d00a74,both,flat,0.000,0.000,0.005,,,,,setup +19.0 ps and hold +5.3 ps flat in both modes with sign-off's parasitics in both levels; 0 pin checks over budget (runs/budget_record_05.txt)
 top_signoff_05,2026-12-22,2d00a74,mre_top,signoff,0.006,0.000,0.009,0,0,5218.7,15544,full sign-off with --record on top_route_07: SIGNOFF PASS with 29 passed; IR 1.82%/2.02%; 400.3 mW; goals met; mutants 28/30 and 20/20; 52 min
 release_01,2026-12-22,8b866a6,both,signoff,0.006,0.000,0.009,0,0,,,make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS on mre_slice (28) and mre_top (30) with the record matched; every own check and fault test passed; make handoff and its checks passed; engine sign-off run twice (the first stopped by a full disk)
+eco_slice_01a,2026-12-22,cec4e9b-dirty,mre_slice,eco,-0.003,-0.003,0.012,0,0,,,ECO stage on the routed 1.0 slice: sign-off slack -3.1 ps (rst_n to high_ptr[5]); 30 1.0 cells moved one site; 39 scan-enable pins over slew (runs/eco_slice_01.rst attempt 1)
+eco_slice_01b,2026-12-22,7a6f757,mre_slice,eco,0.000,0.000,0.012,0,0,4641.9,30576,ECO with 1.0 cells locked; sign-off setup +12.3 ps hold +11.8 ps; frozen passes; 2216 cells added none moved (attempt 3)
+eco_slice_01c,2026-12-22,257eaa8,mre_slice,eco,0.000,0.000,0.011,0,0,4641.6,30580,head_made out of the held link state; sign-off setup +18.5 ps hold +11.3 ps; ECO netlist proved equal to the patched RTL (attempt 4)
+eco_top_01,2026-12-22,48d4c82,mre_top,eco,0.000,0.000,0.008,0,0,5218.7,15544,1.0 engine against the ECO slice views: sign-off setup -4.8 ps at u_slice3 eg_ready; 22 link buffers swapped to SLVT in place: setup +6.1 ps hold +9.3 ps; frozen passes
+flat_eco_01,2026-12-22,48d4c82,both,flat,0.000,0.000,0.007,,,,,engine ECO with four ECO slices: setup +12.5 ps and hold +7.0 ps flat in both modes; 0 pin checks over budget

@@ -41,7 +41,7 @@ check-insertion-top: $(TOP)/final/6_final.def
 # every level from the RTL to GDS, sign-off of each, then the checks that sign-off does not make; outside CI.
 # SIGNOFF_FLAGS passes options to both full runs: --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-top own-checks check-insertion-top
+.PHONY: signoff signoff-1.0 signoff-top own-checks check-insertion-top
 
 $(BUILD)/signoff/mre_slice-full/report.json: $(SLICE)/final/6_final.def $(SLICE)/final/mre_slice.gds
 	signoff run $(SLICE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(@D)
@@ -55,5 +55,10 @@ own-checks: $(SLICE)/final/mre_slice.spef $(TOP)/final/mre_top.spef \
 		check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
-signoff: signoff-top
+# release 1.1: the release 1.0 databases, the ECO on them, the full sign-off of the ECO configurations and
+# the own checks on the ECO databases (eco/eco.mk). signoff-1.0 signs off release 1.0 as it was released.
+signoff: signoff-eco-top
+	$(MAKE) -k own-checks-eco
+
+signoff-1.0: signoff-top
 	$(MAKE) -k own-checks
