@@ -151,3 +151,11 @@ pictures-eco: runs/mre_slice_eco_route.png
 runs/mre_slice_eco_route.png: $(ECO_SLICE)/final/6_final.def flow/common/picture.tcl
 	MACROS="$(SLICE_MACROS)" DEF=$(abspath $<) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(ECO_SLICE)/final/picture.log 2>&1
+
+# every testbench run of release 1.1 in the simulator, on the patched RTL and testbench
+.PHONY: bench-eco
+bench-eco: $(ECO_SRC)/stamp
+	$(MAKE) bench BENCH_OUT=$(ECO)/tb BENCH_RUNS=$(ECO_SRC)/tests/cases/bench_runs.txt \
+		BENCH_RTL="$(ECO_RTL) $(wildcard $(ECO_SRC)/rtl/macros/*.sv)" \
+		BENCH_FILES="$(addprefix $(ECO_SRC)/,model/mre_ref_pkg.sv tb/mre_tb_pkg.sv tb/mre_tb_partners.sv \
+			tb/mre_tb_buffer_manager.sv tb/mre_tb_reg_master.sv tb/mre_tb.sv)"
