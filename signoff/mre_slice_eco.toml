@@ -58,6 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# the other 31 ports go on at one write a cycle while a port is out of service (run port_down)
+[[goal]]
+figure = "bench_writes_per_cycle_port_down"
+min = 1.0
+
 # what the ECO adds, and what it must leave
 [[goal]]
 figure = "cells_added"

@@ -17,6 +17,11 @@ gds = "build/eco/mre_top/final/mre_top.gds"
 start = "build/mre_top/final/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
+# the other 31 ports go on at one write a cycle while a port is out of service (run port_down)
+[[goal]]
+figure = "bench_writes_per_cycle_port_down"
+min = 1.0
+
 [[goal]]
 figure = "cells_added"
 max = 0
