@@ -8,7 +8,11 @@ The chip places one engine for each group of 32 ports. This manual gives what
 the chip needs to place, route, power, clock, time and test it. Figures come
 from the final databases of the routed slice (run ``slice_route_07``) and
 engine (run ``top_route_07``) and from flat timing of both (run ``flat_05``),
-unless another run is named with them. Functions of the ports are specified
+unless another run is named with them. Release 1.1 changed the slice by an ECO
+and the engine by threshold swaps of 22 link buffers, on the same
+floorplan, pins and grid; its views come from those databases (runs
+``eco_slice_01`` and ``eco_top_01``, flat timing ``flat_eco_01``), and the
+figures below that changed name those runs. Functions of the ports are specified
 in *Bise-MRE interface*, and the design in *Bise-MRE specification*.
 
 ``make handoff`` writes every view into ``build/handoff/``, with a
@@ -333,7 +337,8 @@ and late derates of the hand-off SDC on the model's cell, as its global
 times each model in a wrapper with the same ports. At every data port the
 model's worst setup and hold slack may not exceed the netlist's by more than
 2 ps; it may fall below it, which only costs margin. Run on the final
-databases of ``top_route_07``:
+databases of release 1.1 (the ECO slice of ``eco_slice_01`` and the engine
+of ``eco_top_01``):
 
 .. list-table:: Model slack less netlist slack, least and most, over all data ports
    :header-rows: 1
@@ -357,18 +362,24 @@ databases of ``top_route_07``:
      - -3.94 to +1.43 ps
    * - slice
      - slow
-     - -9.83 to +0.21 ps
-     - -15.40 to +0.28 ps
+     - -9.86 to +6.77 ps
+     - -15.97 to +0.28 ps
    * - slice
      - fast
-     - -3.92 to +0.44 ps
-     - -11.77 to +1.62 ps
+     - -4.33 to +0.45 ps
+     - -11.93 to +1.63 ps
    * - slice
      - typical
-     - -5.47 to +0.45 ps
-     - -14.69 to +0.54 ps
+     - -5.44 to +0.48 ps
+     - -14.40 to +0.57 ps
 
-The slice's model reads the hold of some ``ack_seq`` bits up to 15.4 ps
+The slice's slow model reads the setup slack of ``eg_ready[1]`` 6.8 ps
+above the netlist, so the check fails there; the path runs from the pin to
+``prefetch_count[1]`` of port 1 through the gate that the port-down ECO
+added. The chip must take that pin's setup from the engine's flat timing,
+which meets it by 12.5 ps or more in every instance, and not from the
+model. Release 1.0's models agreed within 1.6 ps at every port.
+The slice's model reads the hold of some ``ack_seq`` bits up to 16.0 ps
 short; the ports with the least hold slack agree within 0.6 ps. The clock
 pins are not compared, since the netlist gives them the slack of the worst
 path inside. Nor are the engine's ``rst_n`` and ``reg_rst_n``: the hand-off
