@@ -58,3 +58,4 @@ eco_slice_01b,2026-12-22,7a6f757,mre_slice,eco,0.000,0.000,0.012,0,0,4641.9,3057
 eco_slice_01c,2026-12-22,257eaa8,mre_slice,eco,0.000,0.000,0.011,0,0,4641.6,30580,head_made out of the held link state; sign-off setup +18.5 ps hold +11.3 ps; ECO netlist proved equal to the patched RTL (attempt 4)
 eco_top_01,2026-12-22,48d4c82,mre_top,eco,0.000,0.000,0.008,0,0,5218.7,15544,1.0 engine against the ECO slice views: sign-off setup -4.8 ps at u_slice3 eg_ready; 22 link buffers swapped to SLVT in place: setup +6.1 ps hold +9.3 ps; frozen passes
 flat_eco_01,2026-12-22,48d4c82,both,flat,0.000,0.000,0.007,,,,,engine ECO with four ECO slices: setup +12.5 ps and hold +7.0 ps flat in both modes; 0 pin checks over budget
+release_11,2026-12-22,4d1d84a,both,signoff,0.006,0.000,0.006,0,0,,,make signoff SIGNOFF_FLAGS=--record in a clean clone: SIGNOFF PASS on mre_slice_eco (29) and mre_top_eco (30); every own check and fault test passed; ECO added 2077 slice cells and resized 22 engine cells; 83 min

@@ -23,6 +23,32 @@ mre_slice,setup_slack_ns,0.034426
 mre_slice,synth_cells,23256
 mre_slice,timed_endpoints,25580
 mre_slice,wire_length_um,198665
+mre_slice_eco,bench_ack_delay_mean,4.17
+mre_slice_eco,bench_cycles,61620
+mre_slice_eco,bench_in_ready_after_down_edges,5
+mre_slice_eco,bench_latency_cycles,6
+mre_slice_eco,bench_port_share_max,0.5337
+mre_slice_eco,bench_retry_delay_mean,4.97
+mre_slice_eco,bench_retry_descriptors_per_cycle,1
+mre_slice_eco,bench_retry_share,0.1003
+mre_slice_eco,bench_retry_turnaround_cycles,2
+mre_slice_eco,bench_slice_decrements_per_cycle,1.73
+mre_slice_eco,bench_window_end_ns,50120.5
+mre_slice_eco,bench_window_start_ns,46568.5
+mre_slice_eco,bench_writes_per_cycle,1
+mre_slice_eco,bench_writes_per_cycle_port_down,1
+mre_slice_eco,cell_area_um2,4632.02
+mre_slice_eco,core_area_um2,12107.5
+mre_slice_eco,die_area_um2,12432.2
+mre_slice_eco,excepted_endpoints,0
+mre_slice_eco,exceptions,2
+mre_slice_eco,hold_slack_ns,0.006295
+mre_slice_eco,period_ns,0.8888
+mre_slice_eco,power_mw,86.8562
+mre_slice_eco,setup_slack_ns,0.018516
+mre_slice_eco,synth_cells,24268
+mre_slice_eco,timed_endpoints,26192
+mre_slice_eco,wire_length_um,219244
 mre_top,bench_ack_delay_mean,4.17
 mre_top,bench_cycles,61620
 mre_top,bench_latency_cycles,6
@@ -48,3 +74,30 @@ mre_top,setup_slack_ns,0.006307
 mre_top,synth_cells,15544
 mre_top,timed_endpoints,37774
 mre_top,wire_length_um,234741
+mre_top_eco,bench_ack_delay_mean,4.17
+mre_top_eco,bench_cycles,61620
+mre_top_eco,bench_in_ready_after_down_edges,5
+mre_top_eco,bench_latency_cycles,6
+mre_top_eco,bench_port_share_max,0.5337
+mre_top_eco,bench_retry_delay_mean,4.97
+mre_top_eco,bench_retry_descriptors_per_cycle,1
+mre_top_eco,bench_retry_share,0.1003
+mre_top_eco,bench_retry_turnaround_cycles,2
+mre_top_eco,bench_slice_decrements_per_cycle,1.73
+mre_top_eco,bench_window_end_ns,50120.5
+mre_top_eco,bench_window_start_ns,46568.5
+mre_top_eco,bench_writes_per_cycle,1
+mre_top_eco,bench_writes_per_cycle_port_down,1
+mre_top_eco,cell_area_um2,5218.66
+mre_top_eco,core_area_um2,109810
+mre_top_eco,die_area_um2,110649
+mre_top_eco,excepted_endpoints,344
+mre_top_eco,exceptions,18
+mre_top_eco,hold_slack_ns,0.009276
+mre_top_eco,max_delays_ns,5.7776
+mre_top_eco,period_ns,0.8888
+mre_top_eco,power_mw,401.621
+mre_top_eco,setup_slack_ns,0.006146
+mre_top_eco,synth_cells,15544
+mre_top_eco,timed_endpoints,37774
+mre_top_eco,wire_length_um,234741
