@@ -66,4 +66,22 @@ Not run here
 ------------
 
 The release bars (``SIGNOFF_FLAGS=--release``) were not run: a record run cannot take them, and a second
-full run did not fit before this landing. The hand-off of this clone is recorded below if it finished.
+full run did not fit in this session.
+
+Hand-off
+--------
+
+``make -k handoff check-handoff check-handoff-model`` and the three fault targets, in the same clone after
+the run. ``make handoff`` built the views of the ECO databases with their manifest. Every one of the 12
+numeric SDC sets (two levels, two modes, three corners) matches sign-off at every endpoint within 1 ps.
+Five of the six timing models pass the model check; the slice's slow model fails it at one port:
+
+::
+
+    MISMATCH eg_ready[1] input max: model 33.83 ps, netlist 27.06 ps
+
+The path runs from ``eg_ready[1]`` through a full adder of the prefetch count to the gate that the ECO put
+in front of ``prefetch_count[1]``; release 1.0's model of the same path agreed within 1.6 ps. The cause is
+not found. The engine's sign-off reads this model at each slice's ``eg_ready[1]``; flat timing with the
+slice netlists meets the same path by 12.5 ps or more in every instance. Each fault target failed as it
+must (a changed period, a moved pin, setup 20 ps smaller).
