@@ -2,8 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 adds ports out of service to the engine as an ECO on the routed databases of release 1.0.
-Its design, flow and checks are those of commit 4d1d84a; the later commits up to the release commit
-named in the README add only records and documents (``runs/``, ``doc/``, ``README.rst``).
+Release 1.1 is the commit titled "Release 1.1". Its design, flow and checks are those of commit 4d1d84a;
+the commits after it add only records and documents (``runs/``, ``doc/``, ``README.rst``).
 
 The run
 -------
