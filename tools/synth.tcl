@@ -32,6 +32,9 @@ set boxes {}
 if {[info exists ::env(BLACKBOXES)]} {
     foreach box $::env(BLACKBOXES) { lappend boxes -blackbox $box }
 }
+if {[info exists ::env(SYNTH_MEMORY_MAX_BITS)]} {
+    set_memory_limit $::env(SYNTH_MEMORY_MAX_BITS)
+}
 read_rtl -top $top -include rtl {*}$boxes {*}$sources
 set_design_rules -same_polarity
 set_register_policy keep

@@ -28,12 +28,23 @@ layout = mkdir -p $(3) && \
 	$(PIN) laypnr -threads $(THREADS) -no_init -no_splash -exit flow/common/run.tcl > $(3)/$(subst $() ,_,$(2)).log 2>&1 \
 	|| (tail -20 $(3)/$(subst $() ,_,$(2)).log; false)
 
-# $(call equivalence,top,folder,sources,netlist,macros): netlist against the RTL with scan_en held low and the
-# scan outputs taken off both; eqcheck refuses links, so the folder is given as a real path
+# $(call block_equivalence,top,folder,sources,netlist,clocks,clock gates): a block without scan or macros
+# against its RTL, as above; an x of the RTL, such as a memory's read of the row written at the same edge,
+# may be any value
+block_equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
+	$(PIN) gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(2)/in/reference.v $(3) > $(2)/reference.log 2>&1 && \
+	cp $(4) $(2)/in/netlist.v && \
+	tools/eqcheck_job.sh $(1) $(2) "$(SLOW_LIBERTY)" $(THREADS) "$(5)" "$(6)" none dont_care > $(2)/job.yaml && \
+	cd $(2) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -5 $(2)/eqcheck.log; exit $$status
+
+# $(call equivalence,top,folder,sources,netlist,macros[,block Liberty[,clocks[,clock gates]]]): netlist against
+# the RTL with scan_en held low and the scan outputs taken off both; eqcheck refuses links, so the folder is
+# given as a real path. Clock gates as_enables lets a gated register stand for an enabled one.
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
-	$(PIN) gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY) $(call macro_liberty,$(5))) \
+	$(PIN) gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY) $(call macro_liberty,$(5)) $(6)) \
 		--remove-port scan_out -o $(2)/in/reference.v $(3) > $(2)/reference.log 2>&1 && \
 	tools/strip_ports.py $(1) $(4) $(2)/in/netlist.v scan_out && \
-	tools/eqcheck_job.sh $(1) $(2) "$(SLOW_LIBERTY) $(call macro_liberty,$(5))" $(THREADS) > $(2)/job.yaml && \
+	tools/eqcheck_job.sh $(1) $(2) "$(SLOW_LIBERTY) $(call macro_liberty,$(5)) $(abspath $(6))" $(THREADS) "$(7)" "$(8)" > $(2)/job.yaml && \
 	cd $(2) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -5 $(2)/eqcheck.log; exit $$status
