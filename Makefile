@@ -81,4 +81,5 @@ include scripts/netlist_sims.mk
 include tools/flat_timing.mk
 include scripts/flat.mk
 include eco/eco.mk
+include eco/power.mk
 include handoff.mk

@@ -410,3 +410,58 @@ The testbench and the Murphi models added later found the last row.
      - minor
      - Corrected in both documents.
      - reading of the documents
+
+Memory clock gates
+------------------
+
+The power rounds of release 1.2 were reviewed in the same way, by a reader with no part in them, from the
+requirements, the specification, the RTL patch and the layout scripts, on the databases of the second
+rounds. The reader worked every case of the memories' use through the gated and ungated forms and found
+the function unchanged. The timing and the goals had faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - With only the replay buffers' write clocks gated, each memory's clock buffer lost the load of the
+       write pin, so the read clock came 11 to 13 ps early at the slow corner. The ``ack_`` paths into the
+       slices lost that time and the engine missed setup by 2.0 ps against the new views.
+     - serious
+     - The write gate takes its clock ahead of the buffer, and the buffer is resized so that the read
+       clock arrives within 2 ps of release 1.1 at both corners.
+     - engine round ``power_eco_01``; sign-off of ``mre_top_power``
+   * - Q2
+     - The goals counted all sixteen replay clock pins as gated, where the patch gates eight.
+     - serious
+     - Causes, estimates and goals rewritten from the pins gated (slice 63.4 mW, engine 281.5 mW).
+     - ``goals`` of both release 1.2 configurations
+   * - Q3
+     - The goals on cells added and resized were below what the rounds did.
+     - moderate
+     - The goals are the counts of the final rounds (slice 8 added, 4,077 resized; engine 73 added,
+       3,634 resized).
+     - ``frozen`` and ``goals``
+   * - Q4
+     - The stated gate delay (20 ps slow, 10 ps fast) held only at the count banks.
+     - moderate
+     - Each memory's delay is stated; the replay write clock no longer passes the buffer.
+     - *Bise-MRE specification, Memory clocks*
+   * - Q5
+     - Each goal equalled its estimate with no room for what the estimate leaves out, and the cited
+       run record did not exist.
+     - minor
+     - The omissions (gates' own clock pins, hold buffers) are stated and the record is written. The
+       measured figures are within the goals.
+     - ``power_01``, sign-off ``power``
+   * - Q6
+     - The memory gates take the test enable, so every memory is clocked in scan, which the text did not
+       say.
+     - minor
+     - Stated: as in release 1.1, and no memory is on a chain.
+     - *Bise-MRE specification, Memory clocks*

@@ -203,8 +203,11 @@ Memories
      - entry ``seq[6:0]``, one 64-bit codeword
 
 The RTL reaches a macro only through its wrapper,
-``mre_sram_1rw_256x128`` or ``mre_sram_1r1w_128x64``. Both clock pins of the
-register file are tied to ``clk`` and its write mask is all ones. Read data is
+``mre_sram_1rw_256x128`` or ``mre_sram_1r1w_128x64``. In releases 1.0 and
+1.1 both clock pins of the register file are tied to ``clk``. From release
+1.2 the count banks' clock pins, the group table's and the replay buffers'
+write clock pins each have a gate of their own (see Power). The write mask is
+all ones. Read data is
 valid in the cycle after the read edge and holds until the next read. The
 project's own model of the register file returns X for a read of the row
 written at the same edge, and the RTL does not rely on such a read. The
@@ -583,6 +586,197 @@ read data as before.
 
 In release 1.1 this logic was added to the routed release 1.0 slice as an
 ECO, which is described in the README and the run records.
+
+Power
+=====
+
+Sign-off measures power at the typical corner over the whole ``workload``
+run of the testbench (61,620 cycles at 0.8888 ns). The run programs all
+1,024 groups over the register port before it offers traffic for 4,400
+cycles and then drains, so the memories are enabled in only 3 to 10% of
+its cycles. Each macro's Liberty view charges 1.345 pJ for every edge on a
+clock pin, whether or not the port is enabled, and sign-off adds a fixed
+4.0 mW for each register file and 6.0 mW for the group-table RAM. Power
+figures that rest on these views are estimates.
+
+The engine's figure counts each slice with the power of the slice's own
+sign-off run; the slice's timing view carries no power. The engine's
+figure is therefore four slice figures plus the top's own, and a saving in
+the slice is counted four times at the engine and never twice.
+
+Where the power goes
+--------------------
+
+Release 1.1, from the sign-off power runs of its release run, in mW. The
+breakdown by unit, threshold and clock gate is in the run record
+``power_01``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - Slice
+     - Engine
+   * - memories, Liberty (clock pins 98%)
+     - 49.52
+     - 27.92
+   * - memories, added by sign-off
+     - 32.00
+     - 22.00
+   * - slices, their own runs
+     - \-
+     - 347.44
+   * - clock network with its gates
+     - 2.30
+     - 2.42
+   * - registers
+     - 2.57
+     - 1.41
+   * - combinational logic
+     - 0.46
+     - 0.36
+   * - link buffers
+     - \-
+     - 0.10
+   * - total
+     - 86.86
+     - 401.62
+
+Leakage is 1.1 mW in the slice, of which the eight register files take
+1.03 mW. The cells' leakage at the typical corner is 74 uW, 62 uW of it in
+SLVT cells. Of the slice's flip-flops, 4,107 are behind a clock gate and
+1,684 are on the free tree, most of them the slice registers' counters
+and the ports' pointers. Every gate's enable is high in less than 8% of
+the run's cycles.
+
+Memory clocks
+-------------
+
+From release 1.2 a memory clock pin can take ``clk`` through a clock gate of
+its own, enabled by that port's enable: ``rd_en`` for the read clock and
+``wr_en`` for the write clock of a register file, and ``en`` for the
+group-table RAM. A port that is not enabled does nothing at an edge, and an
+idle read port holds its data, so a gate changes nothing that the memory or
+the logic around it can see. The gates are ``mre_clock_gate`` instances in
+the wrappers: ``u_write_gate`` and ``g_read_gate.u_read_gate`` in
+``mre_sram_1r1w_128x64`` and ``u_gate`` in ``mre_sram_1rw_256x128``. They take
+the test enable of every other gate, so in scan every memory is clocked at
+every edge, as in release 1.1. No memory is on a scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Memory
+     - Gated pins
+     - Gate's clock
+   * - replay buffers (slice)
+     - ``wclk``
+     - the tree net ahead of the memory's clock buffer
+   * - count banks (top)
+     - ``rclk``, ``wclk``
+     - the memory's clock buffer
+   * - group table (top)
+     - ``clk``
+     - the memory's clock buffer
+
+The replay buffers keep a free read clock (parameter ``READ_GATE`` of the
+register-file wrapper is 0 in ``mre_port``). Their read address and enable
+come from the ``ack_`` pins, whose timing window at the engine has no room
+for a gate. A gate after the memory's clock buffer delays the clock by 18 ps
+at the fast corner, and the hold buffers that then keep the memory's inputs
+narrow the window by more than they return. A gate in the buffer's place
+keeps the memory's clock but leaves its enable 20 ps short of setup. Both
+were laid out and timed in release 1.2's first rounds, and are recorded in
+the run record ``power_eco_01``.
+
+The write gate of a replay buffer takes its clock from the tree net ahead of
+the memory's clock buffer, since the write enable has over 360 ps of setup
+to spare, so the write clock arrives as before. The buffer then drives the
+read pin alone and is resized, from ``BUFx12`` to the buffer whose arrival
+at the read pin is closest to the earlier one, within 2 ps at both corners.
+
+In the top each gate follows the memory's clock buffer and delays its
+memory's clock by about 22 ps at the slow corner and 11 ps at the fast one
+at the count banks, and 33 and 17 ps at the group table. Each memory input
+whose hold slack fell gets buffers in front of its own pin until it has the
+hold slack that it had before, up to 20 ps, where its setup slack can pay
+for them.
+
+Thresholds
+----------
+
+Also from release 1.2, each LVT or SLVT cell that is not on the clock
+network or on a path of a port goes back to RVT, or from SLVT to LVT,
+where every path through it and through the cells that drive it keeps the
+level's worst setup slack, and at least 10 ps, on sign-off's parasitics at
+the slow corner. The paths of a port keep their cells, because the level
+above times them against the timing view and uses their slack. No cell or
+wire moves. At the top, each link buffer whose path falls under 10 ps of
+setup against the release 1.2 slice's views goes to the SLVT buffer of the
+same size first, as in release 1.1.
+
+Recovery goal
+-------------
+
+Each cause below is estimated from release 1.1's runs, in mW at the typical
+corner over the ``workload`` run. The memory clocks are estimated from each
+pin's share of the memory's internal power and its enable's duty. The rest
+were timed with release 1.1's activity on the release 1.2 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Cause
+     - Slice
+     - Engine, own
+     - Means
+   * - memory clock pins toggle in cycles that neither read nor write
+     - 23.37
+     - 26.06
+     - clock gates (release 1.2)
+   * - memory clock buffers drive two memory pins
+     - 0.11
+     - 0.09
+     - clock gates (release 1.2)
+   * - LVT and SLVT cells on paths with slack
+     - 0.03
+     - 0.03
+     - thresholds (release 1.2)
+   * - replay buffers' read clocks toggle in cycles without a read
+     - 23.32
+     - \-
+     - not taken: no room in the ``ack_`` timing window (see Memory clocks)
+   * - counters and pointers on the free tree
+     - 0.8
+     - 0.3
+     - not taken: new gates would regroup the clock leaves
+   * - cells larger than their paths need
+     - under 0.05
+     - under 0.05
+     - not taken: a smaller cell has another outline, so cells move and wires change
+   * - buffers that no path needs
+     - under 0.1
+     - under 0.1
+     - not taken: nearly all are hold buffers
+   * - power that sign-off adds to each memory
+     - 32.0
+     - 22.0
+     - fixed
+
+The taken causes sum to 23.51 mW in each slice and 26.18 mW in the top's
+own logic, so the engine's saving is 4 x 23.51 + 26.18 = 120.2 mW, 29.9% of
+release 1.1's 401.62 mW, which is over the tenth that the release asks for.
+The goals are therefore at most 63.4 mW for the slice (86.86 - 23.51 =
+63.35) and at most 281.5 mW for the engine (401.62 - 120.2 = 281.4). The
+estimates leave out the gates' own clock pins (about 1 uW each) and the
+hold buffers, which switch only when their memory is written.
+
+Over the 4,400 cycles of traffic alone, where each replay buffer is written
+in about half of the cycles, the write gates would save about half of the
+write clocks' power, not 96%.
 
 Register port
 =============

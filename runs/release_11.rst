@@ -62,11 +62,21 @@ engine's further uncovered branch is in ``mre_reg_port.sv``, as in release 1.0. 
 the two proved equivalent in release 1.0 (``tests/cases/slice_reset_proof.rst``); the engine's two are the
 two proved there (``tests/cases/equivalent_mutants.rst``).
 
-Not run here
+Release bars
 ------------
 
-The release bars (``SIGNOFF_FLAGS=--release``) were not run: a record run cannot take them, and a second
-full run did not fit in this session.
+``make signoff SIGNOFF_FLAGS=--release CPUS=7-14 THREADS=8`` in a clean clone of commit d73a658 ("Release
+1.1", the design of 4d1d84a with its record), the next session, from an empty build folder: release 1.0's
+databases, the ECO of both levels, both sign-offs with the release bars and every own check, in 75
+minutes beside other work. Both configurations pass with nothing open, and every recorded figure lies
+within 2% of its record::
+
+    SIGNOFF PASS mre_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    record: 0 figures are not in runs/signoff.csv, 0 recorded figures were not measured
+
+The own checks gave the same figures as above (insertion 219.0 and 418.8 ps, SLVT 14.5%, budget record
+0 of 9,396 over) and each fault test failed as it must.
 
 Hand-off
 --------

@@ -59,3 +59,12 @@ eco_slice_01c,2026-12-22,257eaa8,mre_slice,eco,0.000,0.000,0.011,0,0,4641.6,3058
 eco_top_01,2026-12-22,48d4c82,mre_top,eco,0.000,0.000,0.008,0,0,5218.7,15544,1.0 engine against the ECO slice views: sign-off setup -4.8 ps at u_slice3 eg_ready; 22 link buffers swapped to SLVT in place: setup +6.1 ps hold +9.3 ps; frozen passes
 flat_eco_01,2026-12-22,48d4c82,both,flat,0.000,0.000,0.007,,,,,engine ECO with four ECO slices: setup +12.5 ps and hold +7.0 ps flat in both modes; 0 pin checks over budget
 release_11,2026-12-22,4d1d84a,both,signoff,0.006,0.000,0.006,0,0,,,make signoff SIGNOFF_FLAGS=--record in a clean clone: SIGNOFF PASS on mre_slice_eco (29) and mre_top_eco (30); every own check and fault test passed; ECO added 2077 slice cells and resized 22 engine cells; 83 min
+release_11r,2026-12-22,d73a658,both,signoff,0.006,0.000,0.006,0,0,,,make signoff SIGNOFF_FLAGS=--release in a clean clone: SIGNOFF PASS on mre_slice_eco (30) and mre_top_eco (31) with the release bars; every recorded figure matched; own checks passed; 75 min
+power_slice_01,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.004,0,0,,,every replay clock pin gated after the memory's clock buffer (ICGx5 SLVT): memory clocks 21 ps later at SS; hold at the memory inputs +3.6 ps with one buffer; engine against its views setup -8.2 ps hold -2.0 ps (attempt 1)
+power_slice_02,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.012,0,0,,,as 01 with the hold of the memory pins kept by repair: a buffer on the shared ack_seq[48] net took 41 ps from a port path; engine setup -4.3 ps (attempt 2)
+power_slice_03,2026-12-22,4df6382-dirty,mre_slice,eco,-0.020,0.000,0.010,0,0,,,gates in the place of the memory clock buffers: memory clocks 5 ps earlier than release 1.1 but gate enable setup -20 ps (attempt 3)
+power_slice_04,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.007,0,0,,,all replay clocks gated, hold buffers only at memory pins: slice setup +15.0 ps; engine setup -5.2 ps hold -0.8 ps at ack_ inputs (attempt 4); replay read clocks left free from here
+power_slice_05,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.012,0,0,,,write clocks gated after the buffer: 265 hold buffers at the write pins; read clock 11 to 13 ps early, engine -2.0 ps with 42 link buffers to SLVT still -0.5 ps; buffer threshold R brought it back: engine +10.0 ps after 3 link swaps
+power_slice_06,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.012,0,0,,,write gates fed ahead of the buffer: 4 hold buffers; read clock 3 to 7 ps early (LVT) or 5 to 16 ps late (RVT): engine needed 30 and 59 link swaps for +3.9 ps
+power_slice_07,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.012,0,0,,,write gates fed ahead of the buffer and the buffer resized (BUFx3 SLVT or BUFx8 LVT): read clock within 2 ps at both corners; 8 cells added, 0 hold buffers; setup +21.3 ps; 4069 cells to RVT or LVT
+power_top_01,2026-12-22,4df6382-dirty,mre_top,eco,0.000,0.000,0.008,0,0,,,9 memory clock gates and 64 hold buffers at memory pins against the power_slice_07 views: setup +9.3 ps; 5 link buffers to SLVT: +10.6 ps; 3407 cells to RVT or LVT off the paths of the ports and of the slices' pins

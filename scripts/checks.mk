@@ -55,9 +55,14 @@ own-checks: $(SLICE)/final/mre_slice.spef $(TOP)/final/mre_top.spef \
 		check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
-# release 1.1: the release 1.0 databases, the ECO on them, the full sign-off of the ECO configurations and
-# the own checks on the ECO databases (eco/eco.mk). signoff-1.0 signs off release 1.0 as it was released.
-signoff: signoff-eco-top
+# release 1.2: the release 1.0 databases, release 1.1's ECO on them, the power rounds on those, the full
+# sign-off of the release 1.2 configurations and the own checks on its databases (eco/power.mk).
+# signoff-1.1 and signoff-1.0 sign off the earlier releases as they were released.
+.PHONY: signoff-1.1
+signoff: signoff-power-top
+	$(MAKE) -k own-checks-power
+
+signoff-1.1: signoff-eco-top
 	$(MAKE) -k own-checks-eco
 
 signoff-1.0: signoff-top
