@@ -12,7 +12,10 @@ unless another run is named with them. Release 1.1 changed the slice by an ECO
 and the engine by threshold swaps of 22 link buffers, on the same
 floorplan, pins and grid; its views come from those databases (runs
 ``eco_slice_01`` and ``eco_top_01``, flat timing ``flat_eco_01``), and the
-figures below that changed name those runs. Functions of the ports are specified
+figures below that changed name those runs. Release 1.2 added clock gates at
+memory clock pins and took cells back to slower thresholds, again on the same
+floorplan, pins and grid (run ``power_eco_01``, flat timing ``flat_power_01``);
+its views come from those databases. Functions of the ports are specified
 in *Bise-MRE interface*, and the design in *Bise-MRE specification*.
 
 ``make handoff`` writes every view into ``build/handoff/``, with a
@@ -259,10 +262,14 @@ in ``u_slice3``, so the engine's figure already holds the slices' current.
 
 The sign-off takes each SRAM at the power of its Liberty view on the
 sustained workload plus its specified power, 4 mW for a
-``fakeregfile_128x64`` and 6 mW for the ``fakeram_256x128``. In the slice's
-sign-off each replay buffer draws 10.2 mW in this way (6.2 mW from the view),
-and the slice 86.5 mW in all on that workload at the typical corner; the
-engine with its four slices draws 400.3 mW. The figures are estimates, since neither source is a power model made for these
+``fakeregfile_128x64`` and 6 mW for the ``fakeram_256x128``. In release 1.0's
+slice sign-off each replay buffer drew 10.2 mW in this way (6.2 mW from the
+view), and the slice 86.5 mW in all on that workload at the typical corner;
+the engine with its four slices drew 400.3 mW. From release 1.2 the memory
+clocks are gated (*Bise-MRE specification, Power*): a replay buffer draws
+7.3 mW, the slice 63.34 mW and the engine ENG_POWER mW on the same workload
+(run ``release_12``). The drop figures above are those of release 1.0; release
+1.2's are 0.29% in the slice and ENG_IR at the engine. The figures are estimates, since neither source is a power model made for these
 memories.
 
 Clocks

@@ -49,6 +49,32 @@ mre_slice_eco,setup_slack_ns,0.018516
 mre_slice_eco,synth_cells,24268
 mre_slice_eco,timed_endpoints,26192
 mre_slice_eco,wire_length_um,219244
+mre_slice_power,bench_ack_delay_mean,4.17
+mre_slice_power,bench_cycles,61620
+mre_slice_power,bench_in_ready_after_down_edges,5
+mre_slice_power,bench_latency_cycles,6
+mre_slice_power,bench_port_share_max,0.5337
+mre_slice_power,bench_retry_delay_mean,4.97
+mre_slice_power,bench_retry_descriptors_per_cycle,1
+mre_slice_power,bench_retry_share,0.1003
+mre_slice_power,bench_retry_turnaround_cycles,2
+mre_slice_power,bench_slice_decrements_per_cycle,1.73
+mre_slice_power,bench_window_end_ns,50120.5
+mre_slice_power,bench_window_start_ns,46568.5
+mre_slice_power,bench_writes_per_cycle,1
+mre_slice_power,bench_writes_per_cycle_port_down,1
+mre_slice_power,cell_area_um2,4633.51
+mre_slice_power,core_area_um2,12107.5
+mre_slice_power,die_area_um2,12432.2
+mre_slice_power,excepted_endpoints,0
+mre_slice_power,exceptions,2
+mre_slice_power,hold_slack_ns,0.005327
+mre_slice_power,period_ns,0.8888
+mre_slice_power,power_mw,63.3426
+mre_slice_power,setup_slack_ns,0.020622
+mre_slice_power,synth_cells,24298
+mre_slice_power,timed_endpoints,26208
+mre_slice_power,wire_length_um,219360
 mre_top,bench_ack_delay_mean,4.17
 mre_top,bench_cycles,61620
 mre_top,bench_latency_cycles,6

@@ -142,6 +142,10 @@ module mre_memory_gate_tb;
   logic [127:0] expected_rdata = '0;
   logic         expected_rdata_known = 1'b0;
 
+  // rows addressed by an idle write port while test_enable let its clock through, not written since
+  logic         file_stray [FILE_ROWS];
+  logic         ram_stray [RAM_ROWS];
+
   // what the last edge should have done
   logic         last_test_enable = 1'b0;
   logic         last_rd_en = 1'b0;
@@ -156,6 +160,10 @@ module mre_memory_gate_tb;
   int unsigned  ram_reads_checked = 0;
   int unsigned  holds_checked = 0;
   int unsigned  ram_holds_checked = 0;
+  int unsigned  test_holds_checked = 0;
+  int unsigned  ram_test_holds_checked = 0;
+  int unsigned  stray_reads = 0;
+  int unsigned  ram_stray_reads = 0;
   int unsigned  toggle_cycles = 0;
   int unsigned  test_rises = 0;
   int unsigned  test_falls = 0;
@@ -212,6 +220,8 @@ module mre_memory_gate_tb;
         reads_checked = reads_checked + 1;
       else
         holds_checked = holds_checked + 1;
+      if (!last_rd_en && last_test_enable)
+        test_holds_checked = test_holds_checked + 1;
     end
     if (expected_rdata_known) begin
       if (rdata !== expected_rdata)
@@ -221,6 +231,8 @@ module mre_memory_gate_tb;
         ram_reads_checked = ram_reads_checked + 1;
       else
         ram_holds_checked = ram_holds_checked + 1;
+      if (!last_en && last_test_enable)
+        ram_test_holds_checked = ram_test_holds_checked + 1;
     end
   endfunction
 
@@ -344,21 +356,32 @@ module mre_memory_gate_tb;
     if (rd_en) begin
       expected_rd_data = file_rows[rd_addr];
       expected_rd_known = file_known[rd_addr];
+      if (file_stray[rd_addr] && file_known[rd_addr])
+        stray_reads = stray_reads + 1;
+      file_stray[rd_addr] = 1'b0;
     end
     if (wr_en) begin
       file_rows[wr_addr] = wr_data;
       file_known[wr_addr] = 1'b1;
+      file_stray[wr_addr] = 1'b0;
       last_written_row = wr_addr;
+    end else if (test_enable) begin
+      file_stray[wr_addr] = 1'b1;
     end
     // a RAM write returns the old word
     if (en) begin
       expected_rdata = ram_rows[addr];
       expected_rdata_known = ram_known[addr];
+      if (ram_stray[addr] && ram_known[addr])
+        ram_stray_reads = ram_stray_reads + 1;
+      ram_stray[addr] = 1'b0;
       if (we) begin
         ram_rows[addr] = wdata;
         ram_known[addr] = 1'b1;
         last_ram_row = addr;
       end
+    end else if (test_enable && we) begin
+      ram_stray[addr] = 1'b1;
     end
 
     last_rd_en = rd_en;
@@ -402,10 +425,14 @@ module mre_memory_gate_tb;
     random_state = {32'h9e3779b9, seed} ^ 64'h5851_f42d_4c95_7f2d;
     for (int i = 0; i < 8; i++)
       void'(random_word());
-    for (int row = 0; row < FILE_ROWS; row++)
+    for (int row = 0; row < FILE_ROWS; row++) begin
       file_known[row] = 1'b0;
-    for (int row = 0; row < RAM_ROWS; row++)
+      file_stray[row] = 1'b0;
+    end
+    for (int row = 0; row < RAM_ROWS; row++) begin
       ram_known[row] = 1'b0;
+      ram_stray[row] = 1'b0;
+    end
     for (int port = 0; port < 3; port++)
       for (int mode = 0; mode < 2; mode++)
         for (int level = 0; level < 2; level++)
@@ -459,6 +486,10 @@ module mre_memory_gate_tb;
     require(holds_checked, cycle_count / 8, "register file idle cycles checked");
     require(ram_reads_checked, cycle_count / 8, "RAM accesses checked");
     require(ram_holds_checked, cycle_count / 8, "RAM idle cycles checked");
+    require(test_holds_checked, cycle_count / 20, "register file idle cycles checked with test_enable high");
+    require(ram_test_holds_checked, cycle_count / 20, "RAM idle cycles checked with test_enable high");
+    require(stray_reads, cycle_count / 60, "register file reads of rows under an idle write port with test_enable high");
+    require(ram_stray_reads, cycle_count / 60, "RAM reads of rows under an idle write port with test_enable high");
     require(toggle_cycles, cycle_count / 40, "cycles with the enables toggling");
     require(idle_stretches, 2, "idle stretches of 64 cycles");
     require(test_rises, 3, "rises of test_enable");
@@ -471,6 +502,10 @@ module mre_memory_gate_tb;
 
     $display("summary: %0d reads and %0d held cycles of the register file, %0d accesses and %0d held cycles of the RAM",
              reads_checked, holds_checked, ram_reads_checked, ram_holds_checked);
+    $display("summary: with test_enable high, %0d held cycles of the register file and %0d of the RAM",
+             test_holds_checked, ram_test_holds_checked);
+    $display("summary: %0d register file and %0d RAM reads of rows under an idle write port with test_enable high",
+             stray_reads, ram_stray_reads);
     $display("summary: %0d toggling cycles, %0d idle stretches, test_enable rose %0d and fell %0d times",
              toggle_cycles, idle_stretches, test_rises, test_falls);
     $display("summary: %0d read, %0d write and %0d RAM clock edges", read_edges, write_edges, ram_edges);
