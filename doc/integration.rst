@@ -267,9 +267,9 @@ slice sign-off each replay buffer drew 10.2 mW in this way (6.2 mW from the
 view), and the slice 86.5 mW in all on that workload at the typical corner;
 the engine with its four slices drew 400.3 mW. From release 1.2 the memory
 clocks are gated (*Bise-MRE specification, Power*): a replay buffer draws
-7.3 mW, the slice 63.34 mW and the engine ENG_POWER mW on the same workload
+7.3 mW, the slice 63.34 mW and the engine 281.39 mW on the same workload
 (run ``release_12``). The drop figures above are those of release 1.0; release
-1.2's are 0.29% in the slice and ENG_IR at the engine. The figures are estimates, since neither source is a power model made for these
+1.2's are 0.29% in the slice and 1.48% at the engine. The figures are estimates, since neither source is a power model made for these
 memories.
 
 Clocks

@@ -127,3 +127,30 @@ mre_top_eco,setup_slack_ns,0.006146
 mre_top_eco,synth_cells,15544
 mre_top_eco,timed_endpoints,37774
 mre_top_eco,wire_length_um,234741
+mre_top_power,bench_ack_delay_mean,4.17
+mre_top_power,bench_cycles,61620
+mre_top_power,bench_in_ready_after_down_edges,5
+mre_top_power,bench_latency_cycles,6
+mre_top_power,bench_port_share_max,0.5337
+mre_top_power,bench_retry_delay_mean,4.97
+mre_top_power,bench_retry_descriptors_per_cycle,1
+mre_top_power,bench_retry_share,0.1003
+mre_top_power,bench_retry_turnaround_cycles,2
+mre_top_power,bench_slice_decrements_per_cycle,1.73
+mre_top_power,bench_window_end_ns,50120.5
+mre_top_power,bench_window_start_ns,46568.5
+mre_top_power,bench_writes_per_cycle,1
+mre_top_power,bench_writes_per_cycle_port_down,1
+mre_top_power,cell_area_um2,5226.22
+mre_top_power,core_area_um2,109810
+mre_top_power,die_area_um2,110649
+mre_top_power,excepted_endpoints,344
+mre_top_power,exceptions,18
+mre_top_power,hold_slack_ns,0.009892
+mre_top_power,max_delays_ns,5.7776
+mre_top_power,period_ns,0.8888
+mre_top_power,power_mw,281.39
+mre_top_power,setup_slack_ns,0.006827
+mre_top_power,synth_cells,15585
+mre_top_power,timed_endpoints,37792
+mre_top_power,wire_length_um,235298
