@@ -3,9 +3,10 @@
 POWER = $(BUILD)/power
 
 # the rounds of release 1.2 were laid out on seven cores with six threads, and a run repeats exactly only at
-# the same thread count
-$(POWER)/%: THREADS = 6
-$(POWER)/%: CPUS = 0-6
+# the same thread count. Private, so that the release 1.0 and 1.1 stages that these targets need keep the
+# default thread count that they were laid out and released at.
+$(POWER)/%: private THREADS = 6
+$(POWER)/%: private CPUS = 0-6
 POWER_SRC = $(POWER)/src
 POWER_RTL = $(POWER_SRC)/rtl/mre_pkg.sv $(filter-out $(POWER_SRC)/rtl/mre_pkg.sv,$(patsubst %,$(POWER_SRC)/%,$(wildcard rtl/*.sv)))
 
