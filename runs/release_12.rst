@@ -1,34 +1,47 @@
 release_12: release 1.2 sign-off
 ==================================
 
-The release 1.2 databases were built in the working tree from the release 1.1 databases by the rounds of
-``power_eco_01`` and committed as b00dac4 (scripts, patch and configurations), on cores 0 to 6 with six
-threads. Both levels were signed off on them with ``--record``; the engine's first full run failed only
-``levels``, because the slice report it read was that of an earlier slice run that had failed its record
-check, so the slice's passing run was put in its place and ``levels``, ``power``, ``ir`` and ``goals`` of
-the engine were run again with ``--record`` on the same layouts. Every own check ran on the same
-databases.
+Release 1.2's design, flow and checks are those of commit 4336354. Two clean clones of it, each with an
+empty build folder, ran ``make signoff`` side by side: one with ``SIGNOFF_FLAGS=--record``, the other
+with ``SIGNOFF_FLAGS=--release``. Each rebuilt release 1.0 from the RTL to GDS, release 1.1's ECO on it
+and the rounds of release 1.2 on those, signed off the release 1.2 configurations and ran every own check
+(each ended with exit status 0). Both clones built the same databases: the final DEFs of releases 1.0,
+1.1 and 1.2 at both levels have the same checksums in both clones and in the working tree from which the
+figures of ``power_eco_01`` came. The record run wrote
+``runs/signoff.csv`` unchanged, so commit 4336354 already holds the record, and the release bars ran
+against it.
+
+Commit 4336354 mends the build itself: the 1.2 rounds' thread count (six) was a target-specific
+variable that make passed down to the prerequisites, so a clean ``make signoff`` had begun to lay out
+release 1.0 at six threads instead of the eight it was released at. That first clean run was stopped in
+the 1.0 placement and started again on the mended commit.
 
 Sign-off
 --------
 
-::
+The release run (``--release``), as printed::
 
-    SIGNOFF PASS mre_slice_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL mre_top_power (not signed off): 29 passed; failed: levels; not applicable: antenna,
-        rebuilt, faults, record
-    signoff run signoff/mre_top_power.toml --only levels,power,ir,goals --record
-    PASS  power        4 of 4 items passed
-    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS mre_slice_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS mre_top_power: 31 passed; not applicable: antenna, rebuilt, faults
     PASS  levels       1 of 1 items passed
-    FAIL  goals        (cells_* not measured in this partial run; they passed in the full run)
-    signoff run signoff/mre_top_power.toml --only bench,size,placement,routing,slack,constrained,
-        exceptions,frozen --record
-    SIGNOFF PARTIAL mre_top_power: 8 passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       29 of 29 items passed
+    PASS  mutants      2 of 2 items passed
+        note: survivor 6 (all): build/power/src/rtl/mre_issue.sv:84: ... in the logic of
+              u_issue.g_slice[1].u_gate.enable
+        note: survivor 18 (all): build/power/src/rtl/mre_sram_1rw_256x128.sv:21:
+              u_group_table.u_sram.u_gate.enable stuck at 1 at pin ce_in of u_group_table.u_sram.u_macro
 
-The engine's record (27 figures) is that of these two partial runs; its full run's rows, written with the
-slices left out of ``power_mw`` (28.02 mW), were dropped before the commit. No single engine run passed
-every check; taken together, every check passed.
+The record run (``--record``) gave ``SIGNOFF PASS mre_slice_power: 29 passed`` and ``SIGNOFF PASS
+mre_top_power: 30 passed`` (record not applicable), with the same figures. Every recorded figure matched
+at the release, most of them exactly (slice setup +20.6 ps and hold +5.3 ps, engine setup +6.8 ps and
+hold +9.9 ps, power 63.343 and 281.39 mW). The goals of both configurations passed: slice power 63.343
+mW (at most 63.4), cells added 8, resized 4,077, removed and moved 0; engine 281.39 mW (at most 281.5),
+added 73, resized 3,412, removed and moved 0. At a release the benches of their own do not count, and
+the figures by the design's own bench alone held: slice lines 100% and branches 99.3% (the ``DISCARD``
+saturation branch is the one left), engine 100% and 99.3%, mutants slice 96.7% and 95%, engine 93.3% and
+100%.
 
 Power by group, mW, release 1.1 (``release_11``) and release 1.2, with ``scripts/power_breakdown.py``
 (``power_12_slice.csv``, ``power_12_top.csv``):
@@ -88,19 +101,34 @@ benches of their own            DISCARD saturation and memory gates pass in the 
 Hand-off
 --------
 
-``make handoff`` and ``make -k check-handoff check-handoff-model`` with the three fault targets, in the
-working tree: every one of the 12 numeric SDC sets matches sign-off at every endpoint within 1 ps, all six
-timing models pass their check (model minus netlist, setup: slice slow -9.08 to +0.16 ps, engine slow
--1.45 to +0.11 ps), and each fault target fails as it must. The slice's slow view was mended for the model
-writer's missing adder arcs at one port (``eg_ready[1]``, rise 0.85 ps and fall 1.47 ps); the fast and
-typical views needed nothing. The scan shift and reset runs were repeated on the final engine netlist
-after its last threshold round, and passed.
+``make handoff``, then ``make -k check-handoff check-handoff-model`` and the three fault targets, in the
+release clone after the release run, each with exit status 0: every one of the 12 numeric SDC sets
+(two levels, two modes, three corners) matches sign-off at every endpoint within 1 ps, all six timing
+models pass their check, and each fault target fails as it must (a changed period, a moved pin, setup
+20 ps smaller). Model minus netlist, setup, over the compared ports:
+
+=============  ==========================  ==========================
+Corner         Slice                       Engine
+=============  ==========================  ==========================
+slow           -9.08 to +0.16 ps           -1.45 to +0.11 ps
+fast           -3.58 to +0.47 ps           -1.50 to +0.17 ps
+typical        -4.63 to +0.50 ps           -1.29 to +0.14 ps
+=============  ==========================  ==========================
+
+The slice's slow view was mended for the model writer's missing adder arcs at one port (``eg_ready[1]``,
+rise 0.85 ps and fall 1.47 ps); the fast and typical views needed nothing. Each view is written in a
+session with its own corner alone.
+
+The flat timing and the budget record of the release run equal ``flat_timing_07.csv`` and
+``budget_record_07.txt`` line for line (the record names commit 4336354 in place of b00dac4, whose
+layouts are the same).
 
 Not run
 -------
 
-``make signoff`` from a clean checkout of the record commit, and the release bars (``--release``) on it,
-were not run: the engine's full sign-off takes an hour on this machine, and its first run had to be
-mended. A clean clone of commit 5a11c10 was started with ``--record`` and stopped after a few minutes to
-give its cores to the engine's second run. The CI run of commit b00dac4 on a clean clone passed 11 of 11
-steps in 28 minutes, beside two sign-off runs.
+The engine's survivor 18 has no test at the engine's ports and no proof in its release 1.2 form: release
+1.0's proof of the same change (``tests/cases/equivalent_mutants.rst``, Mutant 18) covers the group table
+with its memory clocked in every cycle, which is release 1.2 with the test enable high, but with that
+enable high every gated register downstream also loads in every cycle, so the proof's premise that the
+read data is used only with ``member_valid`` no longer covers the engine. Survivor 6 is proved
+equivalent there (Mutant 6).

@@ -70,3 +70,4 @@ power_slice_07,2026-12-22,4df6382-dirty,mre_slice,eco,0.000,0.000,0.012,0,0,,,wr
 power_top_01,2026-12-22,4df6382-dirty,mre_top,eco,0.000,0.000,0.008,0,0,,,9 memory clock gates and 64 hold buffers at memory pins against the power_slice_07 views: setup +9.3 ps; 5 link buffers to SLVT: +10.6 ps; 3407 cells to RVT or LVT off the paths of the ports and of the slices' pins
 flat_power_01,2026-12-23,b00dac4,both,flat,0.000,0.000,0.007,,,,,release 1.2 engine with four release 1.2 slices: setup +9.4 ps and hold +6.6 ps flat in both modes and corners; 0 of 9396 pin checks over budget
 release_12,2026-12-23,b00dac4,both,signoff,0.007,0.000,0.005,0,0,,,record runs in the working tree: SIGNOFF PASS mre_slice_power (29); mre_top_power 29 passed, levels failed on a stale slice report, then levels power ir and the recorded checks passed in partial runs; power slice 63.34 mW engine 281.39 mW
+release_12_clean,2026-12-23,4336354,both,signoff,0.007,0.000,0.005,0,0,,,make signoff in clean clones with --record (record unchanged) and --release: SIGNOFF PASS mre_slice_power (30) and mre_top_power (31) with the release bars; every recorded figure matched; own checks and make handoff checks passed
