@@ -465,3 +465,89 @@ the function unchanged. The timing and the goals had faults.
      - minor
      - Stated: as in release 1.1, and no memory is on a chain.
      - *Bise-MRE specification, Memory clocks*
+
+Spare cells
+-----------
+
+The spare plan of release 1.3 was reviewed before its layout was taken further, by a reader with no
+part in it, from the requirements, the specification and the floorplan with its layout pictures. The
+reader recomputed the fix's gate count, the reach, the grid against both outlines, the clock and tie
+rules and the cost. The first plan held 51 spares and two tie cells an island, 8 islands in the slice
+and 44 in the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix's flip-flop joined to the nearest leaf would most often take a gated leaf (4,107 of the
+       slice's 5,791 flops are behind a gate, every enable high in under 8% of the cycles), or a
+       ``reg_clk`` leaf, or a memory's clock buffer.
+     - serious
+     - Only an ungated leaf of the fix's own clock driven by a tree buffer, the group's gate for a
+       gated register, never a memory clock net; found by query.
+     - *Bise-MRE specification, Ties, names and clocks*
+   * - S2
+     - A flip-flop in a link-strip island is about 97 um from the nearest leaf, whose 17 fF of wire
+       would move the leaf's registers 8 to 16 ps.
+     - moderate
+     - Strip flip-flops are clocked through the buffer of the nearest top-strip island, so the leaf
+       takes one buffer input.
+     - *Bise-MRE specification, Ties, names and clocks*
+   * - S3
+     - The reach counted every cell, so 26 of the engine's 44 islands served only repair buffers on
+       long nets and the link strip: 14% of the top's cells were spares.
+     - moderate
+     - The reach counts the units' cells; the tree, port buffers and repair buffers are left out. 28
+       islands remain, 21 along the logic and 7 in the link strip.
+     - spare check (``make check-spares``, ``check-spares-plan``)
+   * - S4
+     - The mix equalled the fix with nothing over, the counter had no reset term, and the status bits
+       relied on asynchronous resets, which the design keeps for its reset synchronizers.
+     - moderate
+     - The fix uses synchronous resets (8 ``sdff``, 46 gates); the island adds about a tenth to each
+       large kind, an inverter, a buffer and two ``rdff``: 62 spares.
+     - *Bise-MRE specification, Fix size and island mix*; ``goals`` (``cells_added``)
+   * - S5
+     - A fix's flip-flops would stay off the scan chains.
+     - moderate
+     - A used ``sdff`` is stitched into the nearest chain and the scan shift simulation runs again.
+     - scan shift simulation of the fix
+   * - S6
+     - One tie cell held 118 inputs, about 71 fF before the wire.
+     - moderate
+     - At most 24 inputs a tie cell: six tie-low cells and one tie-high cell an island.
+     - spare check (limit of inputs per tie net)
+   * - S7
+     - The per-net budget holds for new paths only; a fix that splices into an existing path spends
+       that path's own slack.
+     - moderate
+     - Stated, with the paths that have the least, and the fix's timing run with flat timing.
+     - *Bise-MRE specification, Reach*
+   * - S8
+     - The reach took NAND2x1's rise between 23 and 46 fF; the flip-flops' outputs are weaker, and the
+       net is about 10 fF.
+     - moderate
+     - The bound is the largest slope of every kind between 6 and 12 fF (6.74 ps/fF); L = 65 um of
+       route, reach 50 um.
+     - *Bise-MRE specification, Reach*
+   * - S9
+     - The delay formula gave 88.2 ps at 55 um, not 88.9, and left out the wire's resistance into the pin.
+     - minor
+     - Formula rewritten with the term.
+     - *Bise-MRE specification, Reach*
+   * - S10
+     - A cell near a corner of a larger box could be 50.7 to 52.7 um from a spare.
+     - minor
+     - The reach bound adds each island's own half sizes, and the check measures the placed spares.
+     - ``check-spares-plan`` (49.3 and 49.9 um), ``check-spares``
+   * - S11
+     - The utilization figures did not add up and named no stage.
+     - minor
+     - Sign-off's routed utilisation with the spares' area over the core area.
+     - *Bise-MRE specification, Cost*

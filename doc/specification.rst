@@ -590,8 +590,9 @@ ECO, which is described in the README and the run records.
 Power
 =====
 
-Sign-off measures power at the typical corner over the whole ``workload``
-run of the testbench (61,620 cycles at 0.8888 ns). The run programs all
+Sign-off measures power at the typical corner on the ``workload`` run of
+the testbench (61,620 cycles at 0.8888 ns), over the whole run up to
+release 1.2 and over its traffic window from release 1.3 (Line rate). The run programs all
 1,024 groups over the register port before it offers traffic for 4,400
 cycles and then drains, so the memories are enabled in only 3 to 10% of
 its cycles. Each macro's Liberty view charges 1.345 pJ for every edge on a
@@ -603,6 +604,58 @@ The engine's figure counts each slice with the power of the slice's own
 sign-off run; the slice's timing view carries no power. The engine's
 figure is therefore four slice figures plus the top's own, and a saving in
 the slice is counted four times at the engine and never twice.
+
+Line rate
+---------
+
+From release 1.3 the goals and the IR-drop check bind the power at line
+rate: the ``workload`` run's traffic window, from its ``window_start_ns`` to its
+``window_end_ns`` figure (46,568.5 to 50,120.5 ns, 3,996 cycles), in which the
+engine takes one write a cycle, groups average 16 members and one
+descriptor in ten is retried. The whole-run figures are given beside them.
+Release 1.2, measured in both windows (run record ``power_02``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Figure
+     - Slice, whole run
+     - Slice, line rate
+     - Engine, whole run
+     - Engine, line rate
+   * - power
+     - 63.34 mW
+     - 84.27 mW
+     - 281.39 mW
+     - 386.78 mW
+   * - current per rail at 0.7 V
+     - 90.5 mA
+     - 120.4 mA
+     - 402.0 mA
+     - 552.5 mA
+   * - static IR drop, worst rail
+     - 2.02 mV, 0.29%
+     - 2.45 mV, 0.35%
+     - 10.34 mV, 1.48%
+     - 13.75 mV, 1.96%
+   * - share of the drop
+     - 0.6%
+     - 0.6%
+     - 2.4%
+     - 2.4%
+
+A static drop grows in proportion to the currents that cause it. The
+engine's worst point is on VSS over the slice row, where the slices' current
+dominates, so its drop scales with the slice's power: 10.33 mV x 84.27 /
+63.34 = 13.74 mV at line rate, against 13.75 mV measured. Within the slice
+the memories' fixed 32 mW is the same in both windows and only the rest
+grows, so the slice's own drop grows by 21%, less than its power. Both stay
+within their shares, and the grid is unchanged. Under traffic the memory
+clock gates save 12.1 mW a slice and 12.1 mW in the engine's own memories,
+about half of their saving over the whole run, because the replay buffers
+and count banks are enabled in about half of the window's cycles and the
+group table in every one.
 
 Where the power goes
 --------------------
@@ -1248,6 +1301,293 @@ apart over the slices (10.8 um elsewhere), where M7 carries few signals,
 own M5 straps at 2 um over each memory, and an M8 and M9 mesh of 2.0 um
 straps, the widest these layers take, at a pitch of 7.2 um. The engine then
 dropped 2.08% (14.5 mV) at sign-off, and the slice 0.39% from its pins.
+
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells, so that a functional fix
+after tape-out can be made in the metal layers alone. The spares stand in
+islands, and every island holds what one fix of the planned size needs, so
+a fix draws its cells from the island nearest the logic it changes. The
+plan is the file ``eco/spare_plan.txt``, which the spare round and its check
+both read.
+
+Fix size and island mix
+-----------------------
+
+A fix is sized at about 40 gates and 8 flip-flops: a counter, a comparator
+on a descriptor field, and a status bit with its read mux on the register
+port. It is built from the kinds of cell that the design already uses, all
+at RVT, with synchronous resets as in the rest of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 8 8 8 8 8 10
+
+   * - Part of the fix
+     - flip-flops
+     - XOR2
+     - NAND2
+     - NOR2
+     - AOI22
+     - OAI22
+     - INV
+     - BUF
+   * - counter, 6 bits, with enable, clear and reset
+     - 6
+     - 6
+     - 3
+     - 9
+     - \-
+     - \-
+     - 2
+     - \-
+   * - comparator of an 8-bit field with an existing register
+     - \-
+     - 8
+     - 2
+     - 5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - two status bits with reset and their read mux
+     - 2
+     - \-
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+   * - fix
+     - 8
+     - 14
+     - 8
+     - 16
+     - 2
+     - 2
+     - 3
+     - 1
+   * - island
+     - 8 + 2
+     - 15
+     - 9
+     - 18
+     - 2
+     - 2
+     - 4
+     - 2
+
+The counter takes one XOR2 a bit for its sum, a carry chain of alternating
+NAND2 and NOR2 with two inverters, one NOR2 a bit for the clear and one NOR2
+that joins the clear and the reset. The comparator takes one XOR2 a bit and a
+tree of four NOR2, two NAND2 and one NOR2. Each status bit is set and held by
+an OAI22 and cleared by a NOR2 on the reset, and each joins an existing
+read-data bit through an AOI22 and a NAND2, with one NAND2 and one inverter
+for the address decode. The buffer drives the read data across the register
+port.
+
+The island adds about one gate in ten to each kind that the fix uses eight
+or more of, one inverter, one buffer for a long net such as a descriptor
+tap, and two flip-flops with an asynchronous reset for a stage that must
+clear at once on the raw reset, as the reset synchronizers do. That is 62
+spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Pins tied high
+   * - ``sdff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 8
+     - none (flip-flop without reset)
+   * - ``rdff``
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 2
+     - ``SETN``, ``RESETN`` (flip-flop with reset)
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 15
+     - none
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 9
+     - none
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 18
+     - none
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - none
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 2
+     - none
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - none
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - none
+
+The spares have 142 inputs tied low and 4 tied high. No tie cell holds more
+than 24 inputs, so an island has six tie-low cells and one tie-high cell, 69
+cells in all, 36.77 um of row and 9.93 um2.
+
+Reach
+-----
+
+Every logic cell of a unit must lie within 50 um of a spare of each kind,
+measured between cell centres in x plus y. Cells of no unit are left out:
+the clock tree, the port buffers and the repair buffers that the flow put
+on long nets between units (``clkbuf``, ``clkload``, ``input_buffer``,
+``output_buffer``, ``load_slew``, ``rebuffer``, ``wire`` and ``split``).
+
+The reach comes from the weakest spare output at the slow corner. Between 6
+and 12 fF every x1 gate of the mix rises by 6.3 to 6.4 ps per fF and the
+flip-flops' outputs by 6.6 to 6.7 ps per fF (Liberty, 10 ps of input slew),
+so the bound is taken at 6.74 ps per fF. A routed signal wire has 0.173 fF
+and 32.3 ohm a micron, and an input 0.6 fF. A net of length L from a spare
+to the logic it joins then adds about
+
+    6.74 x 0.173 L + 0.0194 L + 0.0028 L\ :sup:`2` ps
+
+to the driver's delay (load on the driver, wire resistance into the pin,
+and the wire's own delay). Each such net is held to a tenth of the clock
+period, 88.9 ps, so that a detour to an island and back costs at most a
+fifth of the period. That gives L = 65 um of route, and the reach is set at
+50 um of straight distance, which leaves 30% for the route's detours. A
+longer net takes the island's buffer, whose output rises by 1.8 ps per fF.
+
+The budget holds for the new paths of a fix. A fix that splices into an
+existing path, or loads an existing net, spends that path's own slack: the
+threshold recovery of release 1.2 left every path it touched at no less than
+10 ps, and the ports' paths, the count banks' update loop and the register
+port's read data have the least. The fix's own timing run checks its paths
+at both corners, with flat timing of the four slices for a slice fix.
+
+Islands
+-------
+
+Each island is a centre and a box that holds all its cells. The spare round
+places them in free sites of the box, nearest the centre first, in places
+that no other net's M1 wiring or M1-M2 via crosses, so that the router can
+reach their pins. Cells with M2 shapes of their own (the flip-flops and
+XOR2) also keep clear of other nets' M2 wiring. Every tie cell stands
+beside the spares whose inputs it holds.
+
+In the slice the islands form a grid of four columns and two rows. The
+columns are those of the replay buffer pairs (x = 16.3, 48.9, 81.5 and
+114.1 um), so that each port pair has an island in the port logic south of
+the memory row (y = 16 um) and one in the input stage, order FIFO,
+retirement and registers north of it (y = 80 um). The boxes are 10 x 10 um,
+12 x 12 um for the two south-east islands and the north-east one, where the
+logic leaves fewer free stretches long enough for a flip-flop. No spare lies on the pin
+escapes, the 8 um along the south edge (port links) and along the north
+edge over the east half (top links).
+
+In the engine the top strip takes a grid of columns about 41 to 46 um apart
+and three rows, at y = 116, 149 and 182 um, laid along the data flow. The
+columns at the group table and count banks move into the channel between
+the bank columns (x = 276.9 um) and east of the banks (x = 303 to 304 um).
+The point at the south-west corner of the group table, where the ingress and
+issue logic is densest, moves to the free rows at x = 218 um, and the point
+south of the group table moves to (270, 110) um, beside the banks' south end.
+Points with no unit cell within the reach are dropped, which leaves 21
+islands from x = 105 to 483 um, most of them along the logic around the
+group table, count banks and order FIFO, and those further out at the
+register port's copies beside each slice's top links. Seven more lie along
+the link strip, at x = 46 um to 508 um, 77 um apart, in rows 1 to 10 of the
+strip, which hold the link buffers; rows 0 and 11 stay empty. The boxes are
+10 x 10 um, larger where the logic leaves few free stretches: 18 x 14 um
+beside the banks' south end, 10 x 16 um in the bank channel, 14 x 14 um at
+two points east of the banks and 12 x 12 um at a third, and 16 um by the ten
+rows in the link strip.
+
+On the release 1.2 placement, for every unit cell the distance to the
+nearest island's centre plus that island's half width and half height is at
+most 49.3 um in the slice and 49.9 um in the engine, so every place inside
+the boxes keeps the reach. The spare check measures the reach again from the
+spares as placed.
+
+Ties, names and clocks
+----------------------
+
+Every input of a spare is on a tie net. The island's tie-low cells
+(``TIELOx1_ASAP7_75t_R``, ``u_spare_iNN_tielo_K`` driving ``u_spare_iNN_low_K``)
+each hold up to 24 inputs of neighbouring spares, and its tie-high cell
+(``TIEHIx1_ASAP7_75t_R``, ``u_spare_iNN_tiehi`` driving ``u_spare_iNN_high``)
+holds ``SETN`` and ``RESETN`` of the two ``rdff``. Every output is open. A spare
+flip-flop has ``CLK``, ``D``, ``SE`` and ``SI`` tied low, so it is on no clock
+net and no scan chain. Spares are named by island, kind and a number from 1
+within the kind (``u_spare_i03_nand2_1``), and every spare, tie cell and tie
+net is ``dont_touch`` in the final database, so that no repair takes them and
+an ECO script finds them by name. A fix cuts an input from its tie net where
+the wire reaches the pin, and leaves the rest of the tie net in place.
+
+A flip-flop that a fix uses is joined to a leaf net of its own clock, ``clk``
+(or ``reg_clk`` for a fix in the register port's domain), that a clock
+buffer drives, with no clock gate ahead of it, and never to a net that
+feeds a memory's clock pin. Where the fix's register belongs to a gated
+group, its clock is taken from that group's gate instead. The ECO finds the
+leaf by query, as the nearest net of that clock driven by a ``BUF`` of the
+tree. The pin adds 0.45 fF and a wire of up to 10 um about 1.7 fF. The
+tree's leaf buffers rise by about 0.44 ps per fF (``BUFx12`` at the slow
+corner) and the smaller clock gates by about 0.9 ps per fF, so the leaf's
+registers are clocked 1 to 2 ps later at the slow corner and less at the
+fast one. In the link strip the nearest leaf is north of the slice row, so a
+strip flip-flop is clocked through the buffer of the nearest island of the
+top strip, which the leaf drives: the leaf then takes one buffer input, and
+the flip-flop's clock arrives about 60 ps after the leaf's, which the fix's
+timing run balances against its paths.
+
+A used ``sdff`` is stitched into the nearest scan chain (``SI`` from the chain,
+``SE`` on ``scan_en``) and the scan shift simulation is run again, so the
+design stays fully scanned. An ``rdff`` has no scan input and stays outside
+the chains, as the reset synchronizers do.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Slice
+     - Engine
+   * - islands
+     - 8
+     - 28
+   * - spares and tie cells
+     - 496 and 56
+     - 1,736 and 196
+   * - area
+     - 79.4 um2
+     - 278.0 um2
+   * - leakage, TT
+     - 0.04 uW
+     - 0.14 uW
+   * - leakage, SS
+     - 0.55 uW
+     - 1.91 uW
+   * - sign-off's utilisation of the routed core
+     - 57.32 to 57.97%
+     - 52.54 to 52.79%
+
+Leakage is the mean of each cell's Liberty states at RVT. Utilisation is
+sign-off's figure for release 1.2 (cells, taps and memories over core areas
+of 12,107 and 109,810 um2) with the spares' area added. The engine's figures
+cover its own islands, without the four slices.
 
 Targets
 =======
