@@ -82,4 +82,6 @@ include tools/flat_timing.mk
 include scripts/flat.mk
 include eco/eco.mk
 include eco/power.mk
+include eco/spares.mk
+include scripts/spares.mk
 include handoff.mk

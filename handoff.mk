@@ -92,14 +92,14 @@ check-handoff: check-handoff-$(1)
 handoff-$(1): $$($(1)_VIEWS)
 endef
 
-# release 1.2: the databases of the power rounds at both levels; the sign-off runs that the checks compare
-# with are those of the release 1.2 configurations
-HANDOFF_SLICE_FINAL ?= $(POWER_SLICE)/final
-HANDOFF_SLICE_VIEWS ?= $(POWER_SLICE)/views
-HANDOFF_TOP_FINAL ?= $(POWER_TOP)/final
-HANDOFF_TOP_DB ?= $(POWER_TOP)/final/6_final.odb
-HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mre_slice_power-full
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top_power-full
+# release 1.3: the databases of the spare round at both levels; the sign-off runs that the checks compare
+# with are those of the release 1.3 configurations
+HANDOFF_SLICE_FINAL ?= $(SPARE_SLICE)/final
+HANDOFF_SLICE_VIEWS ?= $(SPARE_SLICE)/views
+HANDOFF_TOP_FINAL ?= $(SPARE_TOP)/final
+HANDOFF_TOP_DB ?= $(SPARE_TOP)/final/6_final.odb
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mre_slice_spare-full
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top_spare-full
 
 $(eval $(call handoff_level,mre_slice,$(HANDOFF_SLICE_FINAL),$(SLICE_MACROS),$(HANDOFF_SLICE_SIGNOFF),check,))
 $(eval $(call handoff_level,mre_top,$(HANDOFF_TOP_FINAL),$(TOP_MACROS),$(HANDOFF_TOP_SIGNOFF),open,mre_slice))

@@ -176,7 +176,7 @@ own-checks-power: $(POWER_SLICE)/final/mre_slice.spef $(POWER_TOP)/final/mre_top
 	$(MAKE) -k $(POWER_CHECKS) netlist-sims netlist-sim-faults flat-timing budget-record flat-faults \
 		eqcheck-power-unchanged eqcheck-power-unchanged-fault bench-extra-power
 
-# function checks of the release 1.2 configurations, for CI
+# function checks of the release 1.2 configurations (make function-1.2)
 ci-signoff-power-slice: $(POWER_SRC)/stamp
 	signoff run $(POWER_SLICE_SIGNOFF) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-power-slice
 
@@ -263,12 +263,15 @@ bench-extra-power: $(POWER_SRC)/stamp
 		BENCH_RTL="$(POWER_RTL) $(wildcard $(POWER_SRC)/rtl/macros/*.sv)" BENCH_FILES=tests/mre_memory_gate_tb.sv
 
 # the function checks of the earlier releases, outside CI
-.PHONY: function-1.0 function-1.1
+.PHONY: function-1.0 function-1.1 function-1.2
 function-1.0:
 	$(MAKE) ci-signoff-slice ci-signoff-top
 
 function-1.1: $(ECO_SRC)/stamp
 	$(MAKE) ci-signoff-eco-slice ci-signoff-eco-top
+
+function-1.2: $(POWER_SRC)/stamp
+	$(MAKE) ci-signoff-power-slice ci-signoff-power-top
 
 # pictures of the release 1.2 layouts with the cells that the ECO rounds of releases 1.1 and 1.2 added (red)
 # and resized (blue), against the release 1.0 layouts

@@ -15,10 +15,12 @@ ci-signoff-slice:
 check-floorplan-slice: $(SLICE)/place/mre_slice.def
 	python3 scripts/check_floorplan.py --level mre_slice --def $< --flow flow/mre_slice
 	python3 tests/check_floorplan_faults.py $< $(BUILD)/faults/floorplan
+	python3 scripts/check_spares.py --plan eco/spare_plan.txt --plan-only --level mre_slice --def $<
 
 check-floorplan-top: $(TOP)/place/mre_top.def $(TOP_SLICE_LEF)
 	python3 scripts/check_floorplan.py --level mre_top --def $< --flow flow/mre_top --lef $(TOP_SLICE_LEF)
 	python3 tests/check_floorplan_faults.py --top $< $(TOP_SLICE_LEF) $(BUILD)/faults/floorplan
+	python3 scripts/check_spares.py --plan eco/spare_plan.txt --plan-only --level mre_top --def $< --lef $(TOP_SLICE_LEF)
 
 early-top: $(TOP)/place/mre_top.def $(foreach corner,slow typical fast,$(TOP)/slice/mre_slice_$(corner).lib)
 	signoff run signoff/mre_top.toml --early $< --out $(BUILD)/signoff/early-top \
@@ -55,11 +57,15 @@ own-checks: $(SLICE)/final/mre_slice.spef $(TOP)/final/mre_top.spef \
 		check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
-# release 1.2: the release 1.0 databases, release 1.1's ECO on them, the power rounds on those, the full
-# sign-off of the release 1.2 configurations and the own checks on its databases (eco/power.mk).
-# signoff-1.1 and signoff-1.0 sign off the earlier releases as they were released.
-.PHONY: signoff-1.1
-signoff: signoff-power-top
+# release 1.3: the release 1.0 databases, release 1.1's ECO on them, the power rounds of release 1.2 and
+# the spare round on those, the full sign-off of the release 1.3 configurations and the own checks on its
+# databases (eco/spares.mk). signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases as they
+# were released.
+.PHONY: signoff-1.1 signoff-1.2
+signoff: signoff-spare-top
+	$(MAKE) -k own-checks-spare
+
+signoff-1.2: signoff-power-top
 	$(MAKE) -k own-checks-power
 
 signoff-1.1: signoff-eco-top

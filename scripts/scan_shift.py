@@ -11,6 +11,7 @@ import time
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
+TIE_LOW = re.compile(r"^TIELOx\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
 THRESHOLD = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
@@ -212,10 +213,13 @@ class Design:
         self.cells = []
         self.loads = {}
         self.flatten(modules, self.top, "", {})
+        self.drivers = {}
         for index, (cell, _, pins) in enumerate(self.cells):
             for pin, net in pins.items():
                 if not output_pin(cell, pin):
                     self.loads.setdefault(net, []).append((index, pin))
+                else:
+                    self.drivers[net] = index
 
     def flatten(self, modules, module, prefix, port_nets):
         def net(bit):
@@ -250,6 +254,8 @@ class Design:
 def output_pin(cell, pin):
     if SCAN_FLOP.match(cell):
         return pin in ("QN", "Q")
+    if TIE_LOW.match(cell):
+        return pin == "L"
     return pin == "Y" and (cell == "assign" or BUFFER.match(cell) or INVERTER.match(cell))
 
 
@@ -321,8 +327,20 @@ def trace_chains(design):
                        "inverters": inverters, "segments": segments,
                        "flops": [design.cells[index][1] for index in flops]})
     scan_flops = [index for index, cell in enumerate(design.cells) if SCAN_FLOP.match(cell[0])]
-    off_chain = [design.cells[index][1] for index in scan_flops if index not in on_chain]
-    return chains, len(scan_flops), off_chain
+    off_chain = [index for index in scan_flops if index not in on_chain]
+    spares = [index for index in off_chain if tied_off(design, index)]
+    off_chain = [design.cells[index][1] for index in off_chain if index not in spares]
+    return chains, len(scan_flops), off_chain, len(spares)
+
+
+# a spare flip-flop: every input on a tie-low cell's net, and its output open
+def tied_off(design, index):
+    cell, _, pins = design.cells[index]
+    for pin in ("CLK", "D", "SE", "SI"):
+        driver = design.drivers.get(pins.get(pin))
+        if driver is None or not TIE_LOW.match(design.cells[driver][0]):
+            return False
+    return not any(design.loads.get(net) for pin, net in pins.items() if output_pin(cell, pin))
 
 
 # cell models: the kit's RVT models read in place, and a module for each other threshold that instantiates them
@@ -464,9 +482,11 @@ def main():
         start = time.monotonic()
         modules = read_netlists(args.netlist)
         design = Design(modules, args.top)
-        chains, flop_count, off_chain = trace_chains(design)
+        chains, flop_count, off_chain, spares = trace_chains(design)
         print(f"{args.top}: {len(design.cells)} cells, {flop_count} scan flip-flops, "
               f"{len(chains)} chains traced in {time.monotonic() - start:.1f} s")
+        if spares:
+            print(f"  {spares} spare flip-flops, every input tied low and the output open, stand outside the chains")
         for chain in chains:
             parts = ", ".join(f"{owner} {count}" for owner, count in chain["segments"].items())
             polarity = "inverting" if chain["inverting"] else "non-inverting"

@@ -44,7 +44,7 @@ def retype(text, instance, old, new):
 
 
 def chain_flops(path, top, extra=()):
-    chains, _, _ = trace_chains(Design(read_netlists([path, *extra]), top))
+    chains, _, _, _ = trace_chains(Design(read_netlists([path, *extra]), top))
     return {chain["chain"]: chain["flops"] for chain in chains}
 
 
@@ -91,6 +91,14 @@ def main():
                           r"ds_ready=x at clk edge \d+"),
         "no_trace": ("reset_xcheck", "slice", lambda text: text, "no trace written"),
     }
+
+    # a spare flip-flop whose scan enable is no longer tied is a flop off the chains
+    spare = re.search(r"\n\s*SDFHx1_ASAP7_75t_R (u_spare_\w+) \(", slice_text)
+    if spare:
+        faults["spare_untied"] = ("scan_shift", "slice", lambda text: rewire(text, spare[1], "SE", "scan_en"),
+                                  "1 scan flip-flops are on no chain")
+    else:
+        print("spare_untied: the slice has no spare flip-flop, so this fault is not run")
     simulators = {"no_response": "true {top} {files}", "no_trace": "true {top} {files}",
                   "simulator_error": "false {top} {files}"}
 

@@ -1,0 +1,1 @@
+source eco/spare_finish.tcl

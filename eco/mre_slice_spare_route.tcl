@@ -1,0 +1,3 @@
+set signal_layers M2-M6
+set top_layer M6
+source eco/spare_route.tcl
