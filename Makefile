@@ -85,3 +85,4 @@ include eco/power.mk
 include eco/spares.mk
 include scripts/spares.mk
 include handoff.mk
+include tests/test_mode.mk

@@ -156,7 +156,7 @@ own-checks-spare: $(SPARE_SLICE)/final/mre_slice.spef $(SPARE_TOP)/final/mre_top
 	python3 scripts/check_slvt.py --def $(SPARE_SLICE)/final/6_final.def
 	python3 scripts/check_slvt.py --def $(SPARE_TOP)/final/6_final.def
 	$(MAKE) -k $(SPARE_CHECKS) netlist-sims netlist-sim-faults flat-timing budget-record flat-faults \
-		check-spares-plan check-spares check-spares-faults bench-extra-power
+		check-spares-plan check-spares check-spares-faults bench-extra-power bench-test-mode bench-test-mode-fault
 
 # function checks of the release 1.3 configurations, for CI
 ci-signoff-spare-slice: $(POWER_SRC)/stamp

@@ -97,6 +97,13 @@ files = ["tests/mre_memory_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
+# the engine in test mode: the group table's RAM holds its last read on a cycle without access
+[[extra_bench]]
+top = "mre_test_mode_tb"
+files = ["tests/mre_test_mode_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [[allow]]
 what = "constant_output"
 names = ["fr_handle[0]", "fr_handle[1]", "fr_handle[12]", "fr_handle[13]", "fr_handle[24]", "fr_handle[25]", "fr_handle[36]", "fr_handle[37]"]
