@@ -180,3 +180,10 @@ runs/mre_top_spares.png: $(SPARE_TOP)/final/6_final.def $(POWER_TOP)/final/6_fin
 	$(PYTHON_EXE) scripts/picture_changes.py --def $< --changes $(SPARE_TOP)/final/changed_cells.txt --image $@ \
 		--width 1000 $(addprefix --lef ,$(POWER_PICTURE_LEF) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 		$(SPARE_SLICE_VIEWS)/mre_slice.lef)
+
+# release 1.3 over the whole workload run, beside its line-rate figures: the slice first, since the engine
+# takes each slice's power from that run
+.PHONY: power-run-1.3
+power-run-1.3: $(SPARE_SLICE)/final/6_final.def $(SPARE_TOP)/final/6_final.def $(SPARE_SLICE_VIEW_FILES) $(POWER_SRC)/stamp
+	signoff run signoff/mre_slice_spare_run.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_slice_spare_run
+	signoff run signoff/mre_top_spare_run.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_top_spare_run

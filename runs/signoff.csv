@@ -75,6 +75,32 @@ mre_slice_power,setup_slack_ns,0.020622
 mre_slice_power,synth_cells,24298
 mre_slice_power,timed_endpoints,26208
 mre_slice_power,wire_length_um,219360
+mre_slice_spare,bench_ack_delay_mean,4.17
+mre_slice_spare,bench_cycles,61620
+mre_slice_spare,bench_in_ready_after_down_edges,5
+mre_slice_spare,bench_latency_cycles,6
+mre_slice_spare,bench_port_share_max,0.5337
+mre_slice_spare,bench_retry_delay_mean,4.97
+mre_slice_spare,bench_retry_descriptors_per_cycle,1
+mre_slice_spare,bench_retry_share,0.1003
+mre_slice_spare,bench_retry_turnaround_cycles,2
+mre_slice_spare,bench_slice_decrements_per_cycle,1.73
+mre_slice_spare,bench_window_end_ns,50120.5
+mre_slice_spare,bench_window_start_ns,46568.5
+mre_slice_spare,bench_writes_per_cycle,1
+mre_slice_spare,bench_writes_per_cycle_port_down,1
+mre_slice_spare,cell_area_um2,4712.94
+mre_slice_spare,core_area_um2,12107.5
+mre_slice_spare,die_area_um2,12432.2
+mre_slice_spare,excepted_endpoints,0
+mre_slice_spare,exceptions,2
+mre_slice_spare,hold_slack_ns,0.005948
+mre_slice_spare,period_ns,0.8888
+mre_slice_spare,power_mw,84.2757
+mre_slice_spare,setup_slack_ns,0.020613
+mre_slice_spare,synth_cells,24298
+mre_slice_spare,timed_endpoints,26208
+mre_slice_spare,wire_length_um,219958
 mre_top,bench_ack_delay_mean,4.17
 mre_top,bench_cycles,61620
 mre_top,bench_latency_cycles,6
@@ -154,3 +180,30 @@ mre_top_power,setup_slack_ns,0.006827
 mre_top_power,synth_cells,15585
 mre_top_power,timed_endpoints,37792
 mre_top_power,wire_length_um,235298
+mre_top_spare,bench_ack_delay_mean,4.17
+mre_top_spare,bench_cycles,61620
+mre_top_spare,bench_in_ready_after_down_edges,5
+mre_top_spare,bench_latency_cycles,6
+mre_top_spare,bench_port_share_max,0.5337
+mre_top_spare,bench_retry_delay_mean,4.97
+mre_top_spare,bench_retry_descriptors_per_cycle,1
+mre_top_spare,bench_retry_share,0.1003
+mre_top_spare,bench_retry_turnaround_cycles,2
+mre_top_spare,bench_slice_decrements_per_cycle,1.73
+mre_top_spare,bench_window_end_ns,50120.5
+mre_top_spare,bench_window_start_ns,46568.5
+mre_top_spare,bench_writes_per_cycle,1
+mre_top_spare,bench_writes_per_cycle_port_down,1
+mre_top_spare,cell_area_um2,5504.23
+mre_top_spare,core_area_um2,109810
+mre_top_spare,die_area_um2,110649
+mre_top_spare,excepted_endpoints,344
+mre_top_spare,exceptions,18
+mre_top_spare,hold_slack_ns,0.010182
+mre_top_spare,max_delays_ns,5.7776
+mre_top_spare,period_ns,0.8888
+mre_top_spare,power_mw,386.793
+mre_top_spare,setup_slack_ns,0.005092
+mre_top_spare,synth_cells,15585
+mre_top_spare,timed_endpoints,37792
+mre_top_spare,wire_length_um,236714
