@@ -126,7 +126,8 @@ $(SPARE_TOP)/final/mre_top.gds: $(SPARE_TOP)/final/6_final.def $(SPARE_SLICE_VIE
 # release 1.2 at line rate: power and static drop of its databases over the traffic window, the slice first,
 # since the engine takes each slice's power in that window
 .PHONY: power-line-1.2
-power-line-1.2: $(POWER_SLICE)/final/6_final.def $(POWER_TOP)/final/6_final.def $(POWER_SLICE_VIEW_FILES) $(POWER_SRC)/stamp
+power-line-1.2: $(POWER_SLICE)/final/6_final.def $(POWER_SLICE)/final/mre_slice.gds $(POWER_TOP)/final/6_final.def \
+		$(POWER_TOP)/final/mre_top.gds $(POWER_SLICE_VIEW_FILES) $(POWER_SRC)/stamp
 	signoff run signoff/mre_slice_power_line.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_slice_power_line
 	signoff run signoff/mre_top_power_line.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_top_power_line
 
@@ -184,6 +185,7 @@ runs/mre_top_spares.png: $(SPARE_TOP)/final/6_final.def $(POWER_TOP)/final/6_fin
 # release 1.3 over the whole workload run, beside its line-rate figures: the slice first, since the engine
 # takes each slice's power from that run
 .PHONY: power-run-1.3
-power-run-1.3: $(SPARE_SLICE)/final/6_final.def $(SPARE_TOP)/final/6_final.def $(SPARE_SLICE_VIEW_FILES) $(POWER_SRC)/stamp
+power-run-1.3: $(SPARE_SLICE)/final/6_final.def $(SPARE_SLICE)/final/mre_slice.gds $(SPARE_TOP)/final/6_final.def \
+		$(SPARE_TOP)/final/mre_top.gds $(SPARE_SLICE_VIEW_FILES) $(POWER_SRC)/stamp
 	signoff run signoff/mre_slice_spare_run.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_slice_spare_run
 	signoff run signoff/mre_top_spare_run.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_top_spare_run
