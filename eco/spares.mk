@@ -189,3 +189,19 @@ power-run-1.3: $(SPARE_SLICE)/final/6_final.def $(SPARE_SLICE)/final/mre_slice.g
 		$(SPARE_TOP)/final/mre_top.gds $(SPARE_SLICE_VIEW_FILES) $(POWER_SRC)/stamp
 	signoff run signoff/mre_slice_spare_run.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_slice_spare_run
 	signoff run signoff/mre_top_spare_run.toml -j $(THREADS) --only power,ir --out $(BUILD)/signoff/mre_top_spare_run
+
+# the register that the engine's port budgets count from at the slow corner, in release 1.2 and in release 1.3,
+# with the arrivals of both choices (scripts/port_reference.tcl): for reading the engine's move in setup
+PORT_REFERENCE_PINS = u_retire.g_entry[53].odd_word[4]$$_DFF_P_/CLK u_retire.g_entry[17].even_word[8]$$_DFF_P_/CLK
+.PHONY: port-reference-1.3
+port-reference-1.3: $(BUILD)/spare/port_reference/power.csv $(BUILD)/spare/port_reference/spare.csv
+	cat $^
+
+$(BUILD)/spare/port_reference/%.csv: $(BUILD)/%/mre_top/final/6_final.def $(BUILD)/%/mre_top/final/mre_top.spef \
+		$(BUILD)/%/mre_slice/views/mre_slice_slow.lib scripts/port_reference.tcl $(TOP_SDC)
+	mkdir -p $(@D) && LEFS="$(FINAL_LEF) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+		$(BUILD)/$*/mre_slice/views/mre_slice.lef" \
+	LIBS="$(SLOW_LIBERTY) $(call macro_liberty,$(TOP_MACROS)) $(BUILD)/$*/mre_slice/views/mre_slice_slow.lib" \
+	DEF=$< SPEF=$(BUILD)/$*/mre_top/final/mre_top.spef SDC=$(TOP_SDC) CORNER=slow PINS='$(PORT_REFERENCE_PINS)' \
+	OUT=$@ $(PIN) openroad -threads 1 -no_init -no_splash -exit scripts/port_reference.tcl > $(@D)/$*.log 2>&1 \
+	|| (tail -5 $(@D)/$*.log; rm -f $@; false)
