@@ -15,7 +15,10 @@ floorplan, pins and grid; its views come from those databases (runs
 figures below that changed name those runs. Release 1.2 added clock gates at
 memory clock pins and took cells back to slower thresholds, again on the same
 floorplan, pins and grid (run ``power_eco_01``, flat timing ``flat_power_01``);
-its views come from those databases. Functions of the ports are specified
+its views come from those databases. Release 1.3 added spare cells in
+islands and took power and drop at line rate, again on the same floorplan,
+pins, grid and tree (run ``spare_01``, flat timing ``flat_spare_01``); its
+views come from those databases. Functions of the ports are specified
 in *Bise-MRE interface*, and the design in *Bise-MRE specification*.
 
 ``make handoff`` writes every view into ``build/handoff/``, with a
@@ -269,8 +272,28 @@ the engine with its four slices drew 400.3 mW. From release 1.2 the memory
 clocks are gated (*Bise-MRE specification, Power*): a replay buffer draws
 7.3 mW, the slice 63.34 mW and the engine 281.39 mW on the same workload
 (run ``release_12``). The drop figures above are those of release 1.0; release
-1.2's are 0.29% in the slice and 1.48% at the engine. The figures are estimates, since neither source is a power model made for these
-memories.
+1.2's are 0.29% in the slice and 1.48% at the engine. Release 1.3 is
+measured at line rate, over the workload's traffic window of 3,996 cycles at
+one write a cycle: the slice draws 84.28 mW and the engine 386.79 mW, with
+static drops of 0.35% and 1.96%, and over the whole workload 63.34 and
+281.39 mW (run ``release_13``). A chip's power plan should take the
+line-rate figures. The figures are estimates, since neither source is a
+power model made for these memories.
+
+Spare cells
+===========
+
+From release 1.3 both levels hold spare cells for a functional fix in the
+metal layers (*Bise-MRE specification, Spare cells*): 8 islands in each
+slice and 28 in the engine's own area, each of 62 spares (flip-flops with
+and without reset, NAND2, NOR2, AOI22, OAI22, XOR2, inverters and buffers,
+at RVT) and 7 tie cells. Their inputs are tied, their outputs are open, and
+their flip-flops are on no clock net and no scan chain. Every spare, tie
+cell and tie net is named ``u_spare_iNN_...`` and is ``dont_touch`` in the final
+databases, so a chip-level repair must leave them as they are. They are in
+the hand-off netlists, so a chip-level equivalence check sees them as
+unconnected cells. Their leakage is 0.04 uW a slice and 0.14 uW in the
+engine's own area at TT.
 
 Clocks
 ======

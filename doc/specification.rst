@@ -657,6 +657,20 @@ about half of their saving over the whole run, because the replay buffers
 and count banks are enabled in about half of the window's cycles and the
 group table in every one.
 
+Release 1.3's goals at line rate are release 1.2's figures in the same
+window plus what the spares add. Their own leakage is 0.04 uW a slice and
+0.14 uW in the engine's area (Spare cells, Cost), and their inputs never
+switch. Their tie wires, though, lie beside other nets, whose switched
+capacitance their coupling raises: 49.9 fF a slice and 34.7 fF in the
+engine by sign-off's extraction, which at 0.7 V and 1.125 GHz would cost at
+most 27.5 and 19.1 uW if every neighbour switched as a clock does. The
+goals are release 1.2's line-rate figure, the leakage and that bound:
+84.2727 + 0.00004 + 0.0275 = 84.3002 mW a slice, set at 84.301, and
+386.7811 + 4 x (0.00004 + 0.0275) + 0.00014 + 0.0191 = 386.9105 mW for the
+engine, set at 386.911. Without
+the coupling the bounds would be 84.2728 and 386.7817 mW, which release
+1.3's figures exceed by 3.0 and 11 uW (run record ``release_13``).
+
 Where the power goes
 --------------------
 

@@ -71,3 +71,8 @@ power_top_01,2026-12-22,4df6382-dirty,mre_top,eco,0.000,0.000,0.008,0,0,,,9 memo
 flat_power_01,2026-12-23,b00dac4,both,flat,0.000,0.000,0.007,,,,,release 1.2 engine with four release 1.2 slices: setup +9.4 ps and hold +6.6 ps flat in both modes and corners; 0 of 9396 pin checks over budget
 release_12,2026-12-23,b00dac4,both,signoff,0.007,0.000,0.005,0,0,,,record runs in the working tree: SIGNOFF PASS mre_slice_power (29); mre_top_power 29 passed, levels failed on a stale slice report, then levels power ir and the recorded checks passed in partial runs; power slice 63.34 mW engine 281.39 mW
 release_12_clean,2026-12-23,4336354,both,signoff,0.007,0.000,0.005,0,0,,,make signoff in clean clones with --record (record unchanged) and --release: SIGNOFF PASS mre_slice_power (30) and mre_top_power (31) with the release bars; every recorded figure matched; own checks and make handoff checks passed
+power_line_12,2026-12-23,4ab588f,both,power,,,,,,,,release 1.2 databases in the workload's traffic window (make power-line-1.2): slice 84.273 mW 0.35% drop; engine 386.78 mW 1.96% drop; repeated in the release 1.3 clone
+spare_slice_01,2026-12-23,fd372e7,mre_slice,eco,0.000,0.000,0.006,0,0,79.4,552,8 islands of 62 spares and 7 tie cells; 56 tie nets routed; nothing else placed moved resized or removed; worst reach 42.6 um of 50
+spare_top_01,2026-12-23,fd372e7,mre_top,eco,0.000,0.000,0.010,0,0,278.0,1932,28 islands against the release 1.3 slice views; 196 tie nets routed; worst reach 40.0 um of 50
+flat_spare_01,2026-12-23,7d5b2ff,both,flat,0.000,0.000,0.0065,,,,,release 1.3 engine with four release 1.3 slices: setup +9.1 ps and hold +6.5 ps flat in both modes and corners; 0 of 9396 pin checks over budget (flat_timing_08.csv)
+release_13,2026-12-23,7d5b2ff,both,signoff,0.005,0.000,0.006,0,0,,,make signoff --release in a clean clone: SIGNOFF PASS mre_slice_spare (30) and mre_top_spare (31); record matched; line-rate power 84.2757 and 386.793 mW; drop 0.35% and 1.96%
