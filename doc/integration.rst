@@ -591,7 +591,10 @@ Around a core reset the chip's logic has the following duties.
 
 A register-port reset alone lets traffic go on. An access in progress is
 either performed whole or not at all. The master keeps ``reg_req`` high
-until ``reg_ack`` rises as usual.
+until ``reg_ack`` rises as usual. A request that is still high when the
+``reg_clk`` side leaves reset is a new access, so one that the core had
+already performed is performed again (a counter is cleared again, and
+``ERR_INJECT`` is armed again).
 
 Scan
 ====

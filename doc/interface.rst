@@ -354,9 +354,10 @@ follows.
   service).
 
 The port keeps ``ack_ptr`` (oldest unacknowledged) and ``high_ptr`` (one past
-the highest sequence number sent since the reset or the return to service). An
-acknowledgement is in the
-window when ``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
+the highest sequence number sent since the reset or the return to service). A
+descriptor counts as sent from the edge that loads it into the egress register,
+before it is transferred. An acknowledgement is in the window when
+``(ack_seq - ack_ptr) mod 256 <= (high_ptr - ack_ptr) mod 256``.
 In the window, it acknowledges and frees all entries before ``ack_seq``. An
 acknowledgement outside the window is dropped, changes nothing, and counts in
 ``ACK_DROP``.
@@ -443,7 +444,8 @@ Backpressure
 ------------
 
 ``in_ready`` falls when any slice's ``ds_ready`` is low, when the top order
-FIFO of 256 writes has fewer than seven places free, when a count
+FIFO (256 writes in its store, beside the two in its head stage) has fewer
+than seven places free in its store, when a count
 bank cannot keep its reserve of frees, while a group-table access is in
 progress, and during the count-bank clear after a core reset.
 
@@ -548,8 +550,9 @@ is high, whatever the state of ``ds_ready``.
   first reads low.
 * ``ds_ready`` is high in cycle ``t`` only if, in cycle ``t - 2``, every port
   of the slice held at most 118 entries written and not acknowledged and the
-  slice order FIFO held at most 246 of its 256 writes. The ten places left in
-  each cover every word that can still arrive.
+  slice order FIFO held at most 246 writes in its store (256 writes in its
+  store, beside the two in its head stage). The ten places left in each cover
+  every word that can still arrive.
 
 Every word on ``ds_`` enters the slice order FIFO, and its descriptor is
 written into the replay buffer of each member port. The slice retires the
@@ -585,7 +588,8 @@ Once high, ``reg_ack`` stays high until ``reg_req`` falls, and it falls at
 the first ``reg_clk`` edge at which ``reg_req`` is sampled low. With both
 domains out of reset and ``clk`` running, ``reg_ack`` rises within 16
 ``reg_clk`` cycles of ``reg_req`` rising. ``reg_rdata`` is not specified while
-``reg_ack`` is low.
+``reg_ack`` is low. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are
+low.
 
 Registers
 =========
@@ -656,7 +660,8 @@ Slice registers are reached at ``rg_addr = a``. Port ``i`` of the slice uses
      - RO
      - [7:0] ``wr_ptr``, [15:8] ``ack_ptr``, [23:16] ``send_ptr``,
        [31:24] ``high_ptr``, taken in one cycle. ``wr_ptr - ack_ptr`` is the
-       number of entries held.
+       number of entries held. ``send_ptr`` and ``high_ptr`` count a
+       descriptor as sent as in Egress and acknowledgement.
    * - 4i + 1
      - ``ACK_DROP``
      - RO, write clears
@@ -987,8 +992,11 @@ Register-port reset alone
 ``reg_rst_n`` resets the request state and ``reg_ack`` of the ``reg_clk``
 side. The staged ``reg_write``, ``reg_addr`` and ``reg_wdata`` have no reset
 and keep their values. Traffic continues, and the group table, counters and
-slice registers are unchanged, ``PORT_DOWN`` included. An access in progress is either performed
-entirely or not at all, so a group write leaves the old or the new bitmap.
+slice registers are unchanged, ``PORT_DOWN`` included. An access in progress
+is either performed entirely or not at all, so a group write leaves the old or
+the new bitmap. A request that is still high when the ``reg_clk`` side leaves
+reset is a new access, so one that the core had already performed is performed
+again (a counter is cleared again, and ``ERR_INJECT`` is armed again).
 
 First cycles after a reset
 --------------------------
@@ -1024,4 +1032,6 @@ The ``reg_clk`` side leaves reset at the fourth ``reg_clk`` edge after
 acknowledge and its busy level read low on its side, which ends any access
 the core had already taken. A request raised in the first ``reg_clk`` cycle
 after the reset ends is therefore accepted once the core is idle, and the
-master keeps ``reg_req`` high until ``reg_ack`` rises as usual.
+master keeps ``reg_req`` high until ``reg_ack`` rises as usual. A request
+still high from before the reset is a new access too (see Register-port reset
+alone).

@@ -251,7 +251,8 @@ and egress). The 8-bit space is twice the
    * - ``wr_ptr``
      - next sequence number to write
    * - ``send_ptr``
-     - next sequence number to send
+     - next sequence number to send. A descriptor counts as sent from the
+       edge that loads it into the egress register, before it is transferred.
    * - ``high_ptr``
      - one past the highest sequence number sent since the reset or the
        return to service
@@ -377,13 +378,13 @@ each slice and then at the top, so that the four slices' decrements of one
 write always meet and merge into one before the banks.
 
 In a slice, each write taken on the ``ds_`` link pushes its 8-bit member
-mask into the slice order FIFO of ``SLICE_ORDER_DEPTH`` (256) entries. Each
-port adds its ``ack_advance`` to a count of acknowledged entries not yet
-retired. The two oldest writes are held in a head stage of two registers.
-The oldest retires when every one of its member ports has a count of at
-least one, and the next retires in the same cycle when the counts also cover
+mask into the slice order FIFO, which holds ``SLICE_ORDER_DEPTH`` (256) writes
+in its store, beside the two in its head stage of two registers, where the two
+oldest writes are held. Each port adds its ``ack_advance`` to a count of
+acknowledged entries not yet retired. The oldest retires when every one of its
+member ports has a count of at least one, and the next retires in the same cycle when the counts also cover
 it (two for a port that is a member of both). A count is 9 bits wide. It can
-reach 256, when one port is a member of every write in the FIFO and has
+reach 258, when one port is a member of every write in the FIFO and has
 acknowledged them all while another member of the oldest has not. A retirement takes one from
 the count of each member port, and each cycle's retirements leave as
 ``dec_valid[1:0]``, registered and thermometer coded. The decision reads
@@ -391,12 +392,12 @@ registers only. The FIFO keeps its entries in flops, even and odd entries
 apart, so the two oldest come from one read of each half.
 
 At the top, the issue register pushes the handle, member count and slice
-mask of every write with a non-zero count into the top order FIFO of
-``TOP_ORDER_DEPTH`` (256) entries. A write with no member is freed by its set
-and pushes nothing. Each slice's ``dec_valid`` is captured at the crossing
-and added to a count of that slice's retired writes. The two oldest writes
-are held in a head stage, and the oldest retires when every slice in its
-mask has a count of at least one and the bank queue of its handle has room,
+mask of every write with a non-zero count into the top order FIFO, which
+holds ``TOP_ORDER_DEPTH`` (256) writes in its store, beside the two in its head
+stage, where the two oldest writes are held. A write with no member is freed
+by its set and pushes nothing. Each slice's ``dec_valid`` is captured at the
+crossing and added to a count of that slice's retired writes. The oldest
+retires when every slice in its mask has a count of at least one and the bank queue of its handle has room,
 the next one in the same cycle when the counts and the queues also cover it.
 A retirement takes one from the count of each slice in its mask and puts one
 decrement of the write's full count into the queue of its bank, one of four
@@ -492,7 +493,7 @@ port's reserve is ten entries: the six words that can arrive after
 ``ds_ready`` falls, two for the registers that carry the port's room to
 ``ds_ready``, and two for the edges from the pins to the replay write.
 ``ds_ready`` therefore requires every port's occupancy to be at most 128 -
-10 = 118, and the slice order FIFO's level to be at most 256 - 10 = 246.
+10 = 118, and the slice order FIFO's store to hold at most 256 - 10 = 246.
 
 The sizes come from the performance model ``mre_perf`` in its second mode
 (``+architecture=2``) under the sustained workload, with a retry turnaround
@@ -516,11 +517,11 @@ decrements, and 2 takes two retirements for one bank in one cycle.
      - 10 (``ds_`` advance notice)
      - 118
    * - slice order FIFO (``SLICE_ORDER_DEPTH``)
-     - 256
+     - 256 writes in its store, beside the two in its head stage
      - 10 (``ds_`` advance notice)
      - 226
    * - top order FIFO (``TOP_ORDER_DEPTH``)
-     - 256
+     - 256 writes in its store, beside the two in its head stage
      - 7 (``in_ready`` advance)
      - 230
    * - bank queue (``BANK_QUEUE_DEPTH``), per bank
