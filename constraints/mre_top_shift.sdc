@@ -59,12 +59,33 @@ set_max_delay -ignore_clock_latency [expr {$budget + 444.4}] -from [get_ports re
 # the synchronizer takes the release whenever it comes, so reg_rst_n has no hold requirement
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# register-port crossing
-# the core reads the staged reg_clk fields only after the request level has passed a two-flop synchronizer, so the fields need only arrive within one core period
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks reg_clk] -to [get_clocks clk]
-# the clocks are unrelated, so a hold check across the crossing has no meaning
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# the read data and acknowledge level leave the core from registers and are synchronized or qualified on reg_clk, so they need only arrive within one core period
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks reg_clk]
-# the clocks are unrelated, so a hold check across the crossing has no meaning
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# clk and reg_clk in shift
+# Both pins carry the one shift clock (Bise-MRE specification, Clocking and reset), so every path between clk and
+# reg_clk registers is timed as a path of that clock, with no exception, the two changes of clock in scan chain 16
+# included. The clocks are not declared asynchronous here, and no maximum delay replaces their setup check.
+#
+# One exception remains, for the D pins that the functional register-port crossing reaches from reg_clk registers:
+# the captures of the staged fields and the first stage of the request synchronizer. In shift, scan_en holds the
+# SE pin of every scan flip-flop at 1, so a flip-flop takes SI and never D, and the hold check of these D pins
+# (the reg_clk tree ends about 200 ps before the core registers' clock) guards no value that is taken. The list
+# is built from the netlist, and the constraints stop unless every pin on it is the D pin of a flip-flop whose SE
+# pin is at logic 1 under this mode's case analysis; a scan input (SI) is never on it.
+proc shift_crossing_d_pins {} {
+    set reached {}
+    foreach pin [sta::get_fanout -flat -endpoints_only -from [all_registers -edge_triggered -clock reg_clk -output_pins]] {
+        dict set reached [get_full_name $pin] 1
+    }
+    set ends {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered -clock clk] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "D" || ![dict exists $reached [get_full_name $pin]]} continue
+        set cell [get_cells -of_objects $pin]
+        set select [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+        if {$select eq "" || [sta::pin_sim_logic_value $select] ne "1"} {
+            error "shift: [get_full_name $pin] is reached from reg_clk, and its flip-flop's SE pin is not held at 1"
+        }
+        lappend ends $pin
+    }
+    if {![llength $ends]} { error "shift: no D pin of a clk register is reached from reg_clk" }
+    return $ends
+}
+set_false_path -hold -from [get_clocks reg_clk] -to [shift_crossing_d_pins]
