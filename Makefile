@@ -78,6 +78,7 @@ runs/mre_slice_place.png: $(SLICE)/place/mre_slice.def flow/common/picture.tcl
 -include flow/mre_slice/backend.mk
 include scripts/checks.mk
 include scripts/netlist_sims.mk
+include scripts/liberty.mk
 include tools/flat_timing.mk
 include scripts/flat.mk
 include eco/eco.mk

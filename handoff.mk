@@ -12,22 +12,12 @@ process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 .PHONY: handoff handoff-mre_slice handoff-mre_top check-handoff check-handoff-mre_slice check-handoff-mre_top \
 	check-handoff-fault check-handoff-abstract-fault
 
-# Sign-off reads the clock gates without the condition on their clock arcs, which with scan_en held at 1 stops
-# the clock in the timer and leaves the gated registers untimed in shift. The hand-off sessions read the same.
-HANDOFF_SEQUENTIAL = $(foreach vt,RVT LVT SLVT,$(foreach process,SS FF TT,asap7sc7p5t_SEQ_$(vt)_$(process)_nldm_220123.lib))
-
-$(HANDOFF_WORK)/liberty/stamp: $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(HANDOFF_SEQUENTIAL))
-	mkdir -p $(@D) && for library in $(HANDOFF_SEQUENTIAL); do \
-		sed '/timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/}' \
-			$(PLATFORM_DIR)/lib/NLDM/$$library > $(@D)/$$library || exit 1; \
-	done && touch $@
-
 handoff_liberty = $(foreach vt,RVT LVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-	$(HANDOFF_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+	$(GATE_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 HANDOFF_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # $(call handoff_level,design,final folder,macros,signoff folder,bands,hardened block inside)
@@ -61,7 +51,7 @@ $$($(1)_OUT)/$(1)_%.spef: $(2)/$(1).spef
 # constraints of each mode and corner with every budget as a number, sourcing nothing
 $(foreach mode,$(HANDOFF_MODES),
 $$($(1)_OUT)/$(1)_$(mode)_%.sdc: $(2)/$(1).v $$($(1)_OUT)/$(1)_%.spef constraints/$(1)_$(mode).sdc constraints/mre_slice_budgets.tcl \
-		$$($(1)_BLOCK_LEF) $(if $(6),$(HANDOFF)/$(6)/$(6)_%.lib) $(HANDOFF_WORK)/liberty/stamp \
+		$$($(1)_BLOCK_LEF) $(if $(6),$(HANDOFF)/$(6)/$(6)_%.lib) $(GATE_LIBERTY)/stamp \
 		flow/handoff/constraints.tcl flow/handoff/load.tcl
 	DESIGN=$(1) LEFS="$$($(1)_LEFS)" LIBERTY="$$($(1)_LIBERTY)" NETLIST=$$< SPEF=$$($(1)_OUT)/$(1)_$$*.spef \
 	SDC=constraints/$(1)_$(mode).sdc OUT=$$@ \
@@ -73,7 +63,7 @@ $$($(1)_OUT)/$(1)_$(mode)_%.sdc: $(2)/$(1).v $$($(1)_OUT)/$(1)_%.spef constraint
 # sign-off's slack at every endpoint
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 check-handoff-$(1)-$(mode)-$(corner): $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_$(mode)_$(corner).sdc \
-		$(if $(6),$(HANDOFF)/$(6)/$(6)_$(corner).lib) $(HANDOFF_WORK)/liberty/stamp flow/handoff/check.tcl
+		$(if $(6),$(HANDOFF)/$(6)/$(6)_$(corner).lib) $(GATE_LIBERTY)/stamp flow/handoff/check.tcl
 	test $(4)/timing/$(mode)/$$(call process,$(corner))/sta.tsv -nt $(2)/6_final.def \
 		|| (echo "$(4) is older than $(2)/6_final.def"; false)
 	DESIGN=$(1) LIBERTY="$$(call handoff_liberty,$$(call process,$(corner))) $(foreach macro,$(3),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
@@ -144,7 +134,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) handoff.mk scripts/handoff_manifest.sh
 	scripts/handoff_manifest.sh $(HANDOFF) $(HANDOFF_FILES) > $@
 
 # the check fails on the slice's functional SDC with its clock period changed
-check-handoff-fault: $(mre_slice_OUT)/mre_slice_func_slow.sdc $(mre_slice_OUT)/mre_slice.v $(HANDOFF_WORK)/liberty/stamp flow/handoff/check.tcl
+check-handoff-fault: $(mre_slice_OUT)/mre_slice_func_slow.sdc $(mre_slice_OUT)/mre_slice.v $(GATE_LIBERTY)/stamp flow/handoff/check.tcl
 	mkdir -p $(HANDOFF_WORK)/fault && sed 's/-period 888.799988/-period 900/' $< > $(HANDOFF_WORK)/fault/mre_slice_func_slow.sdc
 	! grep -q 888.799988 $(HANDOFF_WORK)/fault/mre_slice_func_slow.sdc
 	DESIGN=mre_slice LIBERTY="$(call handoff_liberty,SS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
@@ -193,7 +183,7 @@ model_check = STAGE=model DESIGN=$(1) \
 # $(call model_check_level,design,macros,hardened block inside)
 define model_check_level
 $(HANDOFF_MODEL_CHECK)/$(1)/%/netlist.tsv $(HANDOFF_MODEL_CHECK)/$(1)/%/wrapper.v &: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef \
-		$$($(1)_OUT)/$(1)_func_%.sdc $(if $(3),$(HANDOFF)/$(3)/$(3)_%.lib) $(HANDOFF_WORK)/liberty/stamp flow/handoff/model_check.tcl
+		$$($(1)_OUT)/$(1)_func_%.sdc $(if $(3),$(HANDOFF)/$(3)/$(3)_%.lib) $(GATE_LIBERTY)/stamp flow/handoff/model_check.tcl
 	mkdir -p $$(@D) && STAGE=netlist DESIGN=$(1) \
 	LIBERTY="$$(call handoff_liberty,$$(call process,$$*)) $(foreach macro,$(2),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
 		$(if $(3),$(HANDOFF)/$(3)/$(3)_$$*.lib)" \

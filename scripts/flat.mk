@@ -48,10 +48,11 @@ $(FLAT_OUT)/timing.csv: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session
 	cat $@
 
 # one session for each mode and corner
-$(FLAT_OUT)/%/figures.csv: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/common/corners.tcl \
+$(FLAT_OUT)/%/figures.csv: $(FLAT_INPUTS) scripts/flat_timing.tcl $(GATE_LIBERTY)/stamp \
 		constraints/mre_top_func.sdc constraints/mre_top_shift.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	MODE=$(firstword $(subst _, ,$*)) CORNERS=$(lastword $(subst _, ,$*)) MACROS="$(TOP_MACROS)" OUT=$(@D) \
+	GATE_LIBERTY=$(GATE_LIBERTY) \
 	WIRES=$(FLAT_WIRES) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
 	SLICE_PIN_LIMIT=$(FLAT_SLICE_PIN_LIMIT) SLICE_INSIDE_LIMIT=$(FLAT_SLICE_INSIDE_LIMIT) \

@@ -19,9 +19,37 @@ foreach name {SLICE_NETLIST SLICE_SPEF TOP_NETLIST TOP_SPEF} {
     if {![file isfile $::env($name)]} { error "$name: no file $::env($name)" }
 }
 
+# cells and macros of this corner, with the sequential libraries whose clock gates pass the clock when scan_en
+# holds them open (scripts/liberty.mk), as sign-off reads them: with the kit's own, the gated registers have no
+# clock in shift and go untimed
+set platform $::env(PLATFORM_DIR)
+set macros $::env(MACROS)
+set gate_liberty $::env(GATE_LIBERTY)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+define_corners $corner
+set process [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {RVT LVT SLVT} {
+    foreach library [list $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+            $gate_liberty/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib] {
+        if {![file isfile $library]} { error "no library $library" }
+        read_liberty -corner $corner $library
+    }
+}
+foreach macro $macros {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+}
+
 # both levels, the slice kept as a module
 # Linking gives each copy a module of its own (mre_slice_u_slice1), so the copies are found by that prefix.
-source flow/common/corners.tcl
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier mre_top
