@@ -14,6 +14,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 TIE_LOW = re.compile(r"^TIELOx\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
+# a lock-up latch, open while its clock is low, passes a chain's bit on within the shift cycle
+LATCH = re.compile(r"^DLLx\w+_ASAP7_75t_\w+$")
 THRESHOLD = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
 KIT_FILES = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
@@ -256,31 +258,36 @@ def output_pin(cell, pin):
         return pin in ("QN", "Q")
     if TIE_LOW.match(cell):
         return pin == "L"
+    if LATCH.match(cell):
+        return pin == "Q"
     return pin == "Y" and (cell == "assign" or BUFFER.match(cell) or INVERTER.match(cell))
 
 
 # chains
 
 def follow(design, net, outputs):
-    """Scan inputs and scan outputs reached from a net through buffers and inverters, with the inversions on the way."""
+    """Scan inputs and scan outputs reached from a net through buffers, inverters and lock-up latches, with the
+    inversions and the latches on the way."""
     reached = []
-    stack = [(net, 0)]
+    stack = [(net, 0, ())]
     seen = set()
     while stack:
-        current, inversions = stack.pop()
+        current, inversions, latches = stack.pop()
         if current in seen:
             continue
         seen.add(current)
         if current in outputs:
-            reached.append(("port", current, inversions))
+            reached.append(("port", current, inversions, latches))
         for index, pin in design.loads.get(current, []):
             cell, name, pins = design.cells[index]
             if SCAN_FLOP.match(cell) and pin == "SI":
-                reached.append(("flop", index, inversions))
+                reached.append(("flop", index, inversions, latches))
             elif (BUFFER.match(cell) or cell == "assign") and pin == "A":
-                stack.append((pins["Y"], inversions))
+                stack.append((pins["Y"], inversions, latches))
             elif INVERTER.match(cell) and pin == "A":
-                stack.append((pins["Y"], inversions + 1))
+                stack.append((pins["Y"], inversions + 1, latches))
+            elif LATCH.match(cell) and pin == "D" and "Q" in pins:
+                stack.append((pins["Q"], inversions, latches + (name,)))
     return reached
 
 
@@ -298,14 +305,16 @@ def trace_chains(design):
         flops = []
         inverters = 0
         inverting_flops = 0
+        latches = []
         while True:
             reached = follow(design, net, outputs)
             if len(reached) != 1:
                 where = f"after {len(flops)} flops" + (f" ({design.cells[flops[-1]][1]})" if flops else "")
                 what = "ends" if not reached else f"forks into {len(reached)} branches"
                 raise CheckError(f"chain {chain} {what} {where}")
-            kind, target, stages = reached[0]
+            kind, target, stages, passed = reached[0]
             inverters += stages
+            latches.extend(passed)
             if kind == "port":
                 if target != f"scan_out[{chain}]":
                     raise CheckError(f"chain {chain} ends at {target}")
@@ -324,7 +333,7 @@ def trace_chains(design):
             owner = design.cells[index][1].split("/", 1)[0] if "/" in design.cells[index][1] else design.top.name
             segments[owner] = segments.get(owner, 0) + 1
         chains.append({"chain": chain, "length": len(flops), "inverting": (inverters + inverting_flops) % 2 == 1,
-                       "inverters": inverters, "segments": segments,
+                       "inverters": inverters, "latches": latches, "segments": segments,
                        "flops": [design.cells[index][1] for index in flops]})
     scan_flops = [index for index, cell in enumerate(design.cells) if SCAN_FLOP.match(cell[0])]
     off_chain = [index for index in scan_flops if index not in on_chain]
@@ -490,7 +499,9 @@ def main():
         for chain in chains:
             parts = ", ".join(f"{owner} {count}" for owner, count in chain["segments"].items())
             polarity = "inverting" if chain["inverting"] else "non-inverting"
-            print(f"  chain {chain['chain']:2d}: {chain['length']:5d} flops, {chain['inverters']} inverters, {polarity} ({parts})")
+            latches = f", lock-up latch {', '.join(chain['latches'])}" if chain["latches"] else ""
+            print(f"  chain {chain['chain']:2d}: {chain['length']:5d} flops, {chain['inverters']} inverters, {polarity} "
+                  f"({parts}){latches}")
         if off_chain:
             raise CheckError(f"{len(off_chain)} scan flip-flops are on no chain, first {off_chain[0]}")
         if args.trace_only:

@@ -99,6 +99,15 @@ def main():
                                   "1 scan flip-flops are on no chain")
     else:
         print("spare_untied: the slice has no spare flip-flop, so this fault is not run")
+    # a lock-up latch open while its clock is high would pass the bit on at the rising edge, so the trace must
+    # not take it as a lock-up latch
+    lockup = re.search(r"\n\s*DLLx1_ASAP7_75t_R (\S+) \(", top_text)
+    if lockup:
+        faults["lockup_high"] = ("scan_shift", "top", lambda text: retype(text, lockup[1], "DLLx1_ASAP7_75t_R",
+                                                                           "DHLx1_ASAP7_75t_R"),
+                                 r"chain \d+ ends after \d+ flops")
+    else:
+        print("lockup_high: the engine has no lock-up latch, so this fault is not run")
     simulators = {"no_response": "true {top} {files}", "no_trace": "true {top} {files}",
                   "simulator_error": "false {top} {files}"}
 
