@@ -84,6 +84,7 @@ include scripts/flat.mk
 include eco/eco.mk
 include eco/power.mk
 include eco/spares.mk
+include eco/lockup.mk
 include scripts/spares.mk
 include handoff.mk
 include tests/test_mode.mk

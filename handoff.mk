@@ -82,14 +82,14 @@ check-handoff: check-handoff-$(1)
 handoff-$(1): $$($(1)_VIEWS)
 endef
 
-# release 1.3: the databases of the spare round at both levels; the sign-off runs that the checks compare
-# with are those of the release 1.3 configurations
+# release 1.4: the release 1.3 slice of the spare round, and the engine with the lock-up latch; the sign-off runs
+# that the checks compare with are those of the release 1.3 slice and the release 1.4 engine
 HANDOFF_SLICE_FINAL ?= $(SPARE_SLICE)/final
 HANDOFF_SLICE_VIEWS ?= $(SPARE_SLICE)/views
-HANDOFF_TOP_FINAL ?= $(SPARE_TOP)/final
-HANDOFF_TOP_DB ?= $(SPARE_TOP)/final/6_final.odb
+HANDOFF_TOP_FINAL ?= $(LOCKUP_TOP)/final
+HANDOFF_TOP_DB ?= $(LOCKUP_TOP)/final/6_final.odb
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/mre_slice_spare-full
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top_spare-full
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mre_top_lockup-full
 
 $(eval $(call handoff_level,mre_slice,$(HANDOFF_SLICE_FINAL),$(SLICE_MACROS),$(HANDOFF_SLICE_SIGNOFF),check,))
 $(eval $(call handoff_level,mre_top,$(HANDOFF_TOP_FINAL),$(TOP_MACROS),$(HANDOFF_TOP_SIGNOFF),open,mre_slice))

@@ -34,6 +34,8 @@ def main():
     parser.add_argument('--changes', required=True)
     parser.add_argument('--image', required=True)
     parser.add_argument('--width', type=int, default=1200)
+    parser.add_argument('--window', type=float, nargs=4, metavar=('X0', 'Y0', 'X1', 'Y1'),
+                        help='draw only this box, in um')
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -104,8 +106,14 @@ def main():
         props.dither_pattern = 0 if key != 'die' else 1
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
-    view.zoom_fit()
     box = top.dbbox()
+    if args.window:
+        box = db.DBox(*args.window)
+        if box.empty() or box.width() <= 0 or box.height() <= 0:
+            sys.exit('the window is empty')
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.image, args.width, height)
     print('%s: %d added, %d resized' % (args.image, sum(1 for k in kinds.values() if k == 'added'),
