@@ -121,3 +121,8 @@ runs/mre_top_lockup.png: $(LOCKUP_TOP)/final/6_final.def $(SPARE_TOP)/final/6_fi
 	python3 scripts/changed_cells.py $(SPARE_TOP)/final/6_final.def $< > $(LOCKUP_TOP)/final/changed_cells.txt
 	$(PYTHON_EXE) scripts/picture_changes.py --def $< --changes $(LOCKUP_TOP)/final/changed_cells.txt --image $@ \
 		--width 600 --window 205 176 245 201 $(addprefix --lef ,$(LOCKUP_PICTURE_LEF))
+
+# function checks of the release 1.4 engine's configuration, for CI
+.PHONY: ci-signoff-lockup-top
+ci-signoff-lockup-top: $(POWER_SRC)/stamp
+	signoff run $(LOCKUP_TOP_SIGNOFF) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-lockup-top

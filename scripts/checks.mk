@@ -57,12 +57,15 @@ own-checks: $(SLICE)/final/mre_slice.spef $(TOP)/final/mre_top.spef \
 		check-floorplan-slice check-floorplan-top check-slvt check-insertion-slice check-insertion-top \
 		netlist-sims netlist-sim-faults flat-timing budget-record flat-faults
 
-# release 1.3: the release 1.0 databases, release 1.1's ECO on them, the power rounds of release 1.2 and
-# the spare round on those, the full sign-off of the release 1.3 configurations and the own checks on its
-# databases (eco/spares.mk). signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases as they
-# were released.
-.PHONY: signoff-1.1 signoff-1.2
-signoff: signoff-spare-top
+# release 1.4: the release 1.0 databases, release 1.1's ECO on them, the power rounds of release 1.2, the
+# spare round of release 1.3 and the engine's lock-up latch on those, the full sign-off of the release 1.3
+# slice and the release 1.4 engine, and the own checks on their databases (eco/spares.mk, eco/lockup.mk).
+# signoff-1.3 to signoff-1.0 sign off the earlier releases' databases against today's constraints.
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+signoff: signoff-lockup-top
+	$(MAKE) -k own-checks-lockup
+
+signoff-1.3: signoff-spare-top
 	$(MAKE) -k own-checks-spare
 
 signoff-1.2: signoff-power-top
