@@ -126,3 +126,30 @@ runs/mre_top_lockup.png: $(LOCKUP_TOP)/final/6_final.def $(SPARE_TOP)/final/6_fi
 .PHONY: ci-signoff-lockup-top
 ci-signoff-lockup-top: $(POWER_SRC)/stamp
 	signoff run $(LOCKUP_TOP_SIGNOFF) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-lockup-top
+
+# Shift timing through the scan inputs where chain 16 changes clock, in every release's engine (the latch came
+# in release 1.4), at both corners (scripts/shift_hop.tcl), for the release record; each against the release
+# 1.3 slice's timing view, since these paths stay inside the engine
+SHIFT_HOP_PINS = u_reg_port.staged_write$$_DFF_P_/SI u_bank0.g_free[0].entry[3]$$_DFF_P_/SI
+SHIFT_HOP_RELEASES = 1.0 1.1 1.2 1.3 1.4
+shift_hop_final = $(BUILD)/$(word $(words $(filter-out $(1),$(wordlist $(words x $(filter-out 1.0,$(1))),5,	1.0 1.1 1.2 1.3 1.4))),mre_top eco/mre_top power/mre_top spare/mre_top lockup/mre_top)/final
+.PHONY: shift-hops
+shift-hops: $(LOCKUP)/shift_hops.csv
+	cat $<
+
+$(LOCKUP)/shift_hops.csv: $(foreach release,$(SHIFT_HOP_RELEASES),$(foreach corner,slow fast,\
+		$(LOCKUP)/shift_hops/$(release)_$(corner).csv))
+	head -1 $< > $@.part && tail -q -n +2 $^ >> $@.part && mv $@.part $@
+
+define shift_hop_rule
+$(LOCKUP)/shift_hops/$(1)_$(2).csv: $(GATE_LIBERTY)/stamp $(SPARE_SLICE_VIEW_FILES) scripts/shift_hop.tcl \
+		constraints/mre_top_shift.sdc $(3)/mre_top.v $(3)/mre_top.spef
+	mkdir -p $$(@D) && RELEASE=$(1) CORNER=$(2) GATE_LIBERTY=$(GATE_LIBERTY) \
+	MACRO_LIBERTY="$(call macro_liberty,$(TOP_MACROS))" SLICE_LIB=$(SPARE_SLICE_VIEWS)/mre_slice_$(2).lib \
+	NETLIST=$(3)/mre_top.v SPEF=$(3)/mre_top.spef SDC=constraints/mre_top_shift.sdc PINS='$$(SHIFT_HOP_PINS)' \
+	OUT=$$@ $(PIN) sta -no_init -no_splash -exit scripts/shift_hop.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
+	|| (tail -5 $$(@D)/$(1)_$(2).log; rm -f $$@; false)
+endef
+SHIFT_HOP_FINALS = 1.0:$(TOP)/final 1.1:$(ECO_TOP)/final 1.2:$(POWER_TOP)/final 1.3:$(SPARE_TOP)/final \
+	1.4:$(LOCKUP_TOP)/final
+$(foreach pair,$(SHIFT_HOP_FINALS),$(foreach corner,slow fast,$(eval $(call shift_hop_rule,$(word 1,$(subst :, ,$(pair))),$(corner),$(word 2,$(subst :, ,$(pair)))))))
