@@ -153,6 +153,33 @@ mre_top_eco,setup_slack_ns,0.006146
 mre_top_eco,synth_cells,15544
 mre_top_eco,timed_endpoints,37774
 mre_top_eco,wire_length_um,234741
+mre_top_lockup,bench_ack_delay_mean,4.17
+mre_top_lockup,bench_cycles,61620
+mre_top_lockup,bench_in_ready_after_down_edges,5
+mre_top_lockup,bench_latency_cycles,6
+mre_top_lockup,bench_port_share_max,0.5337
+mre_top_lockup,bench_retry_delay_mean,4.97
+mre_top_lockup,bench_retry_descriptors_per_cycle,1
+mre_top_lockup,bench_retry_share,0.1003
+mre_top_lockup,bench_retry_turnaround_cycles,2
+mre_top_lockup,bench_slice_decrements_per_cycle,1.73
+mre_top_lockup,bench_window_end_ns,50120.5
+mre_top_lockup,bench_window_start_ns,46568.5
+mre_top_lockup,bench_writes_per_cycle,1
+mre_top_lockup,bench_writes_per_cycle_port_down,1
+mre_top_lockup,cell_area_um2,5504.45
+mre_top_lockup,core_area_um2,109810
+mre_top_lockup,die_area_um2,110649
+mre_top_lockup,excepted_endpoints,226
+mre_top_lockup,exceptions,15
+mre_top_lockup,hold_slack_ns,0.010182
+mre_top_lockup,max_delays_ns,5.7776
+mre_top_lockup,period_ns,0.8888
+mre_top_lockup,power_mw,386.793
+mre_top_lockup,setup_slack_ns,0.005092
+mre_top_lockup,synth_cells,15585
+mre_top_lockup,timed_endpoints,37794
+mre_top_lockup,wire_length_um,236719
 mre_top_power,bench_ack_delay_mean,4.17
 mre_top_power,bench_cycles,61620
 mre_top_power,bench_in_ready_after_down_edges,5
