@@ -463,8 +463,9 @@ read it against an ideal clock at the engine's pin.
 The budgets leave the chip's side of each crossing the rest of the cycle:
 888.8 - 30 - 445 = 413.8 ps on the ingress and free links and 458.8 ps on
 the port links, from the partner's launch to the pin or from the pin to its
-capture register. The register port's crossing into ``clk`` is bounded at
-one ``clk`` period and has no hold check. The resets are asynchronous at the
+capture register. In func the register port's crossing into ``clk`` is
+bounded at one ``clk`` period and has no hold check; in shift both pins carry
+one clock (see Scan). The resets are asynchronous at the
 pins and need no hold.
 
 The port links have the thinnest hold of the engine. Flat timing of the
@@ -601,14 +602,13 @@ Scan
 
 Scan is full scan with 20 chains. Chains 0 to 15 run through the slices, four
 to a slice, and chains 16 to 19 through the top. The four asynchronous-reset
-flip-flops of the two reset synchronizers are on no chain. Lengths are those
-of the stitching at placement of the current layouts (runs
-``slice_route_07`` and ``top_route_07``). Their sums match the scan
-flip-flops of the final netlists, 5,638 in the slice and 7,596 in the top.
-The scan shift simulation of the final netlists (``make scan-shift-top``)
-shifted every chain end to end and gives the polarity below. An inverting
-chain delivers at ``scan_out`` the complement of the bit shifted in at
-``scan_in``.
+flip-flops of the two reset synchronizers and the spare flip-flops are on no
+chain. The lengths and polarities below are those that the scan shift
+simulation of the release 1.4 netlists (``make scan-shift-top``, run
+``lockup_checks_01``) traced and shifted end to end. Their sums match the
+scan flip-flops of the final netlists less the spares, 5,791 in the slice and
+7,596 in the top. An inverting chain delivers at ``scan_out`` the complement
+of the bit shifted in at ``scan_in``.
 
 .. list-table::
    :header-rows: 1
@@ -618,18 +618,39 @@ chain delivers at ``scan_out`` the complement of the bit shifted in at
      - Instance
      - Flip-flops
      - Polarity
-   * - 4s, 4s+2
-     - ``u_slice`` ``s``
-     - 1,409
-     - inverting
-   * - 4s+1, 4s+3
+   * - 4s
      - ``u_slice`` ``s``
      - 1,410
      - non-inverting
+   * - 4s+1
+     - ``u_slice`` ``s``
+     - 1,413
+     - inverting
+   * - 4s+2
+     - ``u_slice`` ``s``
+     - 1,469
+     - inverting
+   * - 4s+3
+     - ``u_slice`` ``s``
+     - 1,499
+     - inverting
    * - 16 to 19
      - top
      - 1,899, of which 85 of chain 16 are ``reg_clk`` flip-flops
      - inverting
+
+Chain 16 runs from its first core flip-flop through the 85 ``reg_clk``
+flip-flops, then through the lock-up latch ``u_lockup_scan16``
+(``DLLx1_ASAP7_75t_R``, clocked with the last ``reg_clk`` flip-flop and open
+while that clock is low) into the rest of its core flip-flops. The latch
+adds no shift cycle. In shift the chip drives ``clk`` and ``reg_clk`` from one
+clock, and the hand-off shift SDC times every path between them as paths of
+that clock; only the hold of the D pins that the functional crossing reaches
+from ``reg_clk`` is left out, since with ``scan_en`` at 1 no scan flip-flop
+takes its D pin. With both pins' edges aligned, the change from ``clk`` to
+``reg_clk`` in chain 16 meets hold by 203.4 ps and the latch's capture by
+4,789 ps (fast corner), so ``reg_clk`` may reach its pin up to 200 ps after
+``clk`` in shift.
 
 .. list-table:: Test pins
    :header-rows: 1
@@ -652,7 +673,7 @@ chain delivers at ``scan_out`` the complement of the bit shifted in at
      - 4.0 ns in and out, 0 hold
 
 In shift, flat timing found the engine's setup slack at 430.8 ps (SS) and its
-hold at 5.3 ps (FF) (run ``flat_05``).
+hold at 6.5 ps (FF) (run ``flat_lockup_01``).
 
 Estimates
 =========

@@ -883,9 +883,10 @@ with that access's data. The clock gates of the register port have no reset
 term, since a reset on one side must not change a value that the other side
 may be sampling.
 
-All paths between the two domains are bounded by a maximum delay of one
-``clk`` period (0.889 ns) with no hold check. A staged field therefore
+In func all paths between the two domains are bounded by a maximum delay of
+one ``clk`` period (0.889 ns) with no hold check. A staged field therefore
 settles before the second synchronizer edge that lets the core capture it.
+In shift the two pins carry one clock (see Clocking and reset).
 
 Group-table accesses use the SRAM's single port. A write is a
 read-modify-write of the row and takes the SRAM for two cycles. ``in_ready``
@@ -922,6 +923,20 @@ held at 0 in func and at 1 in shift by case analysis. The slice has ``clk``
 only. Scan is full scan. The slice has four chains, and the top has four
 chains of its own beside the sixteen of the slices. Chains are stitched
 after placement and do not end on a synchronizer's first stage.
+
+In shift both pins carry the one clock shift, so every path between ``clk``
+and ``reg_clk`` registers is timed as a path of that clock. Only the D pins
+that the functional register-port crossing reaches from ``reg_clk`` are
+left out of the hold check: with ``scan_en`` at 1 no scan flip-flop takes
+its D pin. The top's chain 16 runs from its first core flip-flop through the
+85 ``reg_clk`` flip-flops and back into core flip-flops. The ``reg_clk``
+tree ends about 200 ps (fast corner) to 290 ps (slow) before the core
+registers' clock, so where the chain goes back to ``clk`` it has a lock-up
+latch, ``u_lockup_scan16`` (``DLLx1_ASAP7_75t_R``), on the launching
+flip-flop's clock and open while that clock is low. It holds the bit for
+half a shift period and adds no shift cycle. The change from the first core
+flip-flop to the first ``reg_clk`` one launches on the later clock and
+needs none.
 
 Clock gates
 -----------

@@ -42,15 +42,35 @@ What the timing then showed on release 1.3
 corrected sequential libraries) times the two scan inputs where chain 16 changes clock in every release's
 engine; ``shift_hops_01.csv`` holds its whole output, which it writes. The 1.4 figures equal sign-off's.
 
-==========================================  =======  ============  ============  ============  ============
-Scan input (start)                          side     1.3 SS        1.3 FF        1.4 SS        1.4 FF
-==========================================  =======  ============  ============  ============  ============
-``u_reg_port.staged_write`` SI              hold     +349.4 ps     +204.3 ps     +348.0 ps     +203.4 ps
-(from the first core flip-flop, ``clk``)
-``u_bank0.g_free[0].entry[3]`` SI           hold     **-287.3 ps** **-198.7 ps** +4,690.3 ps   +4,789.3 ps
-(from the last ``reg_clk`` flip-flop;       setup    +10,121.1 ps  +10,088.3 ps  +5,159.3 ps   +5,104.4 ps
-1.4: from the lock-up latch)
-==========================================  =======  ============  ============  ============  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 14 15 15
+
+   * - Scan input (start)
+     - side
+     - 1.3 SS
+     - 1.3 FF
+     - 1.4 SS
+     - 1.4 FF
+   * - ``u_reg_port.staged_write`` SI (from the first core flip-flop, on ``clk``)
+     - hold
+     - +349.4 ps
+     - +204.3 ps
+     - +348.0 ps
+     - +203.4 ps
+   * - ``u_bank0.g_free[0].entry[3]`` SI (from the last ``reg_clk`` flip-flop; in 1.4 from the lock-up
+       latch)
+     - hold
+     - **-287.3 ps**
+     - **-198.7 ps**
+     - +4,690.3 ps
+     - +4,789.3 ps
+   * - the same
+     - setup
+     - +10,121.1 ps
+     - +10,088.3 ps
+     - +5,159.3 ps
+     - +5,104.4 ps
 
 The ``reg_clk`` tree reaches ``u_reg_port.staged_data[28]`` at 88 ps (SS, early) and the core tree reaches
 ``u_bank0.g_free[0].entry[3]`` at 442 ps, through eight buffers and the bank's clock gate; one clock-to-Q of
