@@ -6,9 +6,85 @@ These are the releases of the block, newest first. Each release is signed off
 as its section gives, by ``make signoff`` in a clean clone of the commit named
 there, and each later release is built on the routed databases of the one
 before it. ``make signoff`` signs off the newest release. ``make
-signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` sign off the
-earlier releases again on their own databases, as they were released. Figures
+signoff-1.3`` to ``make signoff-1.0`` sign off the earlier releases again on
+their own databases, against today's constraints. Figures
 are those of the release's sign-off run unless a figure names another run.
+
+Release 1.4
+===========
+
+Release 1.4 times ``clk`` and ``reg_clk`` as the one shift clock in the
+engine's shift constraints, and adds a lock-up latch to the engine's scan
+chain 16 where it goes from the ``reg_clk`` flip-flops back to ``clk``
+(*Bise-MRE specification*, Clocking and reset). The slice is release 1.3's.
+
+Sign-off
+--------
+
+Release 1.4 is the commit titled "Release 1.4". Its design, flow and checks
+are those of commit 6612d11, which holds the record of ``mre_top_lockup``.
+A clean clone of commit cbe126c built release 1.0 from the RTL, release
+1.1's ECO, release 1.2's rounds, the spare round and the lock-up round, and
+signed off ``mre_slice_spare`` with the release bars; the clone was then
+brought to 6612d11, which changes only the record, run records and the
+shift timing target, and ``make signoff SIGNOFF_FLAGS=--release`` signed off
+``mre_top_lockup`` and ran every own check (``runs/release_14.rst``). Both
+configurations gave SIGNOFF PASS with the release bars (``mre_slice_spare``
+30 checks, ``mre_top_lockup`` 31), every recorded figure matched, and every
+own check and its fault test passed. The hand-off views and their checks
+and fault targets passed in the working tree of 6612d11. The CI run of
+commit bdd9a69 on a clean clone with an empty HOME passed 11 of 11 steps.
+
+Figures
+-------
+
+.. list-table:: Release 1.4's engine against release 1.3's
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``mre_top_lockup``
+     - ``mre_top_spare``
+   * - setup slack, worst of modes and corners
+     - +5.092 ps
+     - +5.092 ps
+   * - hold slack, worst of modes and corners
+     - +10.182 ps
+     - +10.182 ps
+   * - shift hold, from the last ``reg_clk`` flip-flop of chain 16
+     - +4,789.3 ps (FF), +4,690.3 ps (SS)
+     - -198.7 ps (FF), -287.3 ps (SS), with today's constraints
+   * - shift hold, into the first ``reg_clk`` flip-flop of chain 16
+     - +203.4 ps (FF), +348.0 ps (SS)
+     - +204.3 ps (FF), +349.4 ps (SS)
+   * - power and drop at line rate
+     - 386.793 mW, 1.964%
+     - 386.793 mW, 1.964%
+   * - cells added / removed / moved / resized
+     - 1 / 0 / 0 / 0
+     - 1,932 / 0 / 0 / 0
+   * - nets routed again
+     - 3
+     - 196 tie nets
+   * - utilisation of the core
+     - 52.79%
+     - 52.79%
+
+The chain-16 rows come from ``make shift-hops`` (``runs/shift_hops_01.csv``),
+whose release 1.4 figures equal sign-off's; flat timing of the release 1.4
+engine with four release 1.3 slices gives setup +9.1 ps and hold +6.5 ps in
+both modes (``runs/flat_timing_09.csv``).
+
+Open at the release
+-------------------
+
+Releases 1.0 to 1.3 keep their layouts. Timed with today's shift
+constraints, their engines miss the shift hold of chain 16 by 287 ps (SS)
+and 199 ps (FF) (``make shift-hops``), so ``make signoff-1.3`` and the
+earlier targets are expected to fail on it; they were not run. The flow
+stitches the chains without a lock-up latch, and its hold
+repair reads the functional constraints only: the latch comes in by the
+lock-up round on the routed engine.
 
 Release 1.3
 ===========

@@ -76,3 +76,7 @@ spare_slice_01,2026-12-23,fd372e7,mre_slice,eco,0.000,0.000,0.006,0,0,79.4,552,8
 spare_top_01,2026-12-23,fd372e7,mre_top,eco,0.000,0.000,0.010,0,0,278.0,1932,28 islands against the release 1.3 slice views; 196 tie nets routed; worst reach 40.0 um of 50
 flat_spare_01,2026-12-23,7d5b2ff,both,flat,0.000,0.000,0.0065,,,,,release 1.3 engine with four release 1.3 slices: setup +9.1 ps and hold +6.5 ps flat in both modes and corners; 0 of 9396 pin checks over budget (flat_timing_08.csv)
 release_13,2026-12-23,7d5b2ff,both,signoff,0.005,0.000,0.006,0,0,,,make signoff --release in a clean clone: SIGNOFF PASS mre_slice_spare (30) and mre_top_spare (31); record matched; line-rate power 84.2757 and 386.793 mW; drop 0.35% and 1.96%
+lockup_top_01,2026-12-24,15560ed,mre_top,eco,0.000,0.000,0.010,0,0,0.22,1,lock-up latch u_lockup_scan16 (DLLx1) in scan chain 16 between u_reg_port.staged_data[28] and u_bank0.g_free[0].entry[3]; 3 nets routed alone with 0 violations; shift hold of the hop -198.7 ps (release 1.3) to +4789.3 ps at FF (runs/lockup_01.rst)
+flat_lockup_01,2026-12-24,0804955,both,flat,0.000,0.000,0.0065,,,,,release 1.4 engine with four release 1.3 slices and the corrected sequential libraries: setup +9.1 ps and hold +6.5 ps in both modes and corners; 0 of 9396 pin checks over budget (flat_timing_09.csv)
+lockup_checks_01,2026-12-24,0804955,both,checks,,,,,,,,make own-checks-lockup: insertion 220.1 and 418.8 ps; SLVT 9.0% and 2.4%; scan shift of 20 chains end to end with the latch in chain 16; reset runs; netlist faults 14 of 14; flat faults 8 of 8; spare check and faults; shift constraints' check with 2 faults
+release_14,2026-12-24,6612d11,both,signoff,0.005,0.000,0.010,0,0,,,make signoff --release in a clean clone (layouts and slice sign-off from cbe126c): SIGNOFF PASS mre_slice_spare (30) and mre_top_lockup (31); record matched; chain 16 shift hold +203.4 and +4789.3 ps at FF; line-rate power 386.793 mW and drop 1.964% as release 1.3
